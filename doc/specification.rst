@@ -1,0 +1,658 @@
+avtp_vdec specification
+=======================
+
+avtp_vdec receives compressed camera video from the automotive Ethernet MAC as
+IEEE 1722 frames, reassembles each slice line, decodes the slices of a line in
+parallel slice engines and sends RGB888 lines to the CSI-2 transmitter over its
+PPI. It is one flat ASAP7 block with four clock domains and nine SRAM macros.
+Ports, registers and the visible behaviour at them are in the companion note
+*avtp_vdec interface*. This note defines the data formats, the operating model
+and the units. Where a rule is given here it binds the RTL, the reference model
+in ``model/`` and the testbench alike.
+
+Sizes
+-----
+
+We build two slice engines (``ENGINES`` = 2), which the first synthesis
+confirmed as the count nearest the planned size (see *Run records*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - peak decode rate
+     - 1,700 Mpixel/s
+     - 2 engines x 850 MHz x 1 pixel a cycle
+   * - sustained need
+     - 722 Mpixel/s
+     - 4 cameras x 1920 x 1536 x 61.2 frames/s (the workload pacing)
+   * - PPI capacity
+     - 841 Mpixel/s
+     - 1920 pixels a line in 721 + 135 ppi_clk cycles at 375 MHz
+   * - line period at the workload
+     - 10.638 us
+     - 1 / (61.2 x 1536)
+   * - PPI time for four lines
+     - 9.13 us
+     - 4 x 856 cycles x 2.667 ns, inside the 10.638 us line period
+   * - reassembly buffer
+     - 16,384 bytes
+     - 1,024 words of 16 bytes in four 256x128 banks
+   * - slots at the workload
+     - 16 of 960 bytes
+     - 2 rows x 4 streams x 2 slices x ``SLICE_HEIGHT`` 1
+   * - line buffer
+     - 1,024 pixels of 26 bits an engine
+     - two 256x64 macros, two pixels a word
+   * - stitch memory
+     - 1,024 pixels of 26 bits
+     - one 256x128 macro, four pixels a word
+
+Operating model
+---------------
+
+Each of up to four camera streams is one 1722 stream with its own stream ID.
+A picture is ``2 x SLICE_WIDTH`` pixels wide and is split into two slice
+columns of ``SLICE_WIDTH`` pixels (960 at 1920, at most 1,024) and into slice
+rows of ``SLICE_HEIGHT`` lines (1 to 4). A frame has ``ROWS`` slice rows. A
+chunk is one line of one slice, coded at the constant size ``CHUNK_BYTES``.
+Every fragment carries one byte range of one chunk.
+
+- The engines decode one slice row of one stream at a time. For each line of
+  the row, engine 0 decodes slice 0 and engine 1 slice 1 side by side, so the
+  output gets whole lines, and the line buffer of each engine holds the line
+  above for the whole row.
+- A slice row is released to the engines once all its chunks are complete and
+  the stream's media clock says it is due. A row that is due but incomplete is
+  dropped and sent as lines of the fill colour, so a frame keeps its line count.
+- Slots of the reassembly buffer are freed as soon as the demultiplexer has
+  read their chunk.
+- The presentation time of a row may lie at most one line period after its last
+  fragment, less the PPI time of the other streams' rows (3 x 2.28 us at the
+  workload), so at most 3.7 us after the last fragment at 1920 pixels a line.
+  A later presentation time lets the next row's fragments find no slot.
+
+Fragment format
+---------------
+
+A fragment is one Ethernet frame on the AXI4-Stream. Byte ``i`` of the frame is
+on byte lane ``i mod 8`` of beat ``i div 8`` (``rx_axis_tdata[8*lane+7:8*lane]``).
+Fields of more than one byte are big-endian. ``h`` is 14, or 18 after one VLAN
+tag (EtherType 0x8100 at bytes 12 and 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - rule
+   * - 0 to 11
+     - destination and source MAC
+     - not checked
+   * - h-2, h-1
+     - EtherType
+     - 0x22F0, else the frame is ignored
+   * - h
+     - subtype
+     - 0x03 (compressed video format), else ignored
+   * - h+1
+     - sv, version, mr, reserved, tv
+     - sv (bit 7) 1, version (bits 6 to 4) 0 and tv (bit 0) 1, else ignored
+   * - h+2
+     - sequence_num
+     - one more than the stream's last, modulo 256, else a sequence gap is counted and the fragment is still taken
+   * - h+3
+     - reserved
+     - not checked
+   * - h+4 to h+11
+     - stream_id
+     - equal to an enabled ``STREAM_ID`` entry, whose index is the stream, else ignored
+   * - h+12 to h+15
+     - avtp_timestamp
+     - the row's presentation time in gPTP nanoseconds
+   * - h+16
+     - format
+     - 0x80, the slice payload of this specification, else ignored
+   * - h+17 to h+19
+     - format specific
+     - not checked
+   * - h+20, h+21
+     - stream_data_length
+     - bytes from h+24 to the end of the payload: 8 + payload length
+   * - h+22, h+23
+     - reserved
+     - not checked
+   * - h+24, h+25
+     - frame
+     - frame number, 16 bits
+   * - h+26, h+27
+     - position
+     - row (bits 15 to 4), line in the row (bits 3 and 2), slice (bits 1 and 0)
+   * - h+28, h+29
+     - offset
+     - byte offset of the payload in the chunk, in units of 16 bytes (bits 9 to 0)
+   * - h+30, h+31
+     - reserved
+     - not checked
+   * - h+32 onward
+     - payload
+     - ``stream_data_length - 8`` bytes
+
+The frame ends with ``rx_axis_tlast``. ``rx_axis_tkeep`` is all ones on every
+beat but the last, where it has contiguous ones from lane 0. The MAC asserts
+``rx_axis_tuser`` with the last beat of a frame whose FCS failed. Bytes after
+the payload (Ethernet padding) are ignored.
+
+A fragment is bad when its FCS failed, when the frame ends before the payload
+does, when the payload is empty or longer than 4,096 bytes, or when the listener
+had to drop part of it for lack of FIFO space. A bad fragment is counted and
+commits nothing. The listener forwards a fragment as a header word, its payload
+as 16-byte words (the last one padded with zeros) and an end word that says
+good or bad, because the FCS is known only at the end.
+
+A fragment is malformed, and is counted and dropped by the reassembly
+controller, when its row is not below ``ROWS``, its line not below
+``SLICE_HEIGHT``, its slice not below 2, its offset is not a whole multiple of
+``FRAG_BYTES``, or its length is neither ``FRAG_BYTES`` nor the remainder of the
+chunk that its offset leaves.
+
+Reassembly
+----------
+
+Slots
+~~~~~
+
+The buffer is a pool of slots. ``slot_words = ceil(CHUNK_BYTES / 16)`` and the
+slot count ``N = min(32, floor(1024 / slot_words))``. Slot ``s`` holds buffer
+words ``s*slot_words`` to ``(s+1)*slot_words - 1``. Word ``w`` of the buffer is
+word ``w div 4`` of bank ``w mod 4``. Byte ``i`` of a 16-byte word is bits
+``8*i+7`` to ``8*i`` of the bank word.
+
+Enable is refused unless ``N >= 2 x streams x 2 x SLICE_HEIGHT`` (streams
+counts the enabled ones) and a chunk has at most 16 fragments
+(``ceil(CHUNK_BYTES / FRAG_BYTES) <= 16``). The other configuration rules are
+in *avtp_vdec interface*.
+
+Each slot has a state (free, filling, complete, released), a key (stream,
+frame, row, line, slice) and a 16-bit bitmap of committed fragments. A chunk
+is complete when every fragment of it is committed.
+
+Placement and commit
+~~~~~~~~~~~~~~~~~~~~
+
+The header word is looked up against every slot's key.
+
+- A fragment whose key matches a slot, and whose bit is set, is a duplicate.
+  It is counted and writes nothing.
+- A fragment whose key matches a filling slot, with its bit clear, writes its
+  words into that slot at its offset.
+- A fragment of a new key takes the free slot with the lowest index. With no
+  free slot it is counted (no slot) and writes nothing.
+- On a good end word the fragment's bit is set, and the slot becomes complete
+  with its last bit. On a bad end word, or an abort from an rx reset, nothing
+  is set, and a slot that this fragment took is returned to free.
+
+So no word of a committed range is ever written again, and a fragment that
+was never committed leaves only words that a later commit of the same range
+writes again.
+
+Release pointer and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a release pointer, the next row to be released, as a frame and
+row. Rows compare through the position ``p = frame x ROWS + row`` taken modulo
+``65536 x ROWS``, as the signed distance ``d = p(fragment) - p(pointer)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - outcome
+   * - d < 0
+     - late: counted, never takes a slot
+   * - d = 0 or 1
+     - accepted (the row that may be waiting, and the next one in reception)
+   * - d >= 2
+     - out of window: counted, never takes a slot
+
+A stream starts unsynchronized at enable. While unsynchronized, only a
+fragment of row 0 is accepted, and it sets the pointer to its frame and row 0.
+Other fragments are counted as out of window. After 16 consecutive fragments
+of a synchronized stream that are late or out of window, the stream returns to
+unsynchronized and its open frame is closed. A camera that restarts its frame
+numbers is therefore decoded again from its next frame start.
+
+Release and eviction
+~~~~~~~~~~~~~~~~~~~~
+
+When the pointer's row is due:
+
+- if all ``2 x SLICE_HEIGHT`` chunks of the row are complete, the row is
+  released to the row scheduler. Its slots stay released until the
+  demultiplexer has read each chunk, and each slot is then freed.
+- if not, the row's slots are freed, the row is counted as incomplete and is
+  sent as ``SLICE_HEIGHT`` fill lines.
+
+Either way the pointer then moves on by one row, to row 0 of the next frame
+after row ``ROWS - 1``. A due row that had no fragment at all also counts as
+missing, and after two consecutive missing rows the stream returns to
+unsynchronized, which closes its open frame.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A commit and the release decision of the same row in one cycle: the release
+  decision sees the slot table before the commit, so the row is incomplete if
+  the commit carried its last fragment. The order is not free.
+- A slot freed by the demultiplexer and a fragment that needs a free slot in
+  the same cycle: the fragment does not see the freed slot until the next
+  cycle.
+- Two streams due in the same cycle: the lower stream index is decided first,
+  one stream a cycle.
+- Engines and the writer on one bank in one cycle: the demultiplexer's read
+  wins and the write waits, which the rx FIFO absorbs.
+
+Media clock
+-----------
+
+Each stream has a line timer that sets when its pointer's row is due. All
+fragments of one row carry the same presentation time. The first fragment
+accepted for a row gives the row's timestamp ``T``. Times are in nanoseconds
+with 8 fraction bits, and comparisons against ``ptp_time_ns`` are modulo
+2^32. The row is due once ``ptp_time_ns - floor(due)``, as a signed 32-bit
+number, is zero or more.
+
+- Synchronization: ``due = T`` of row 0, ``period = LINE_PERIOD``,
+  ``lock = 0``.
+- When the pointer moves on, the new row's tentative due time is
+  ``pred = due + period``.
+- When the pointer row's timestamp is known (at once, or on its first fragment
+  before it is due), with ``err = T - pred``:
+
+  - if ``|err| >= 4096`` ns (a timestamp step): ``due = T``, ``lock = 0``,
+    the period is kept, and a lock loss is flagged.
+  - else, if ``lock < 4``: ``due = T``, and ``lock`` counts up when
+    ``|err| < 256`` ns and returns to 0 otherwise.
+  - else (locked): ``due = pred + err/4``.
+  - in both of the last two cases ``period = period + err/16``.
+
+  Divisions are arithmetic right shifts.
+- A row whose timestamp never arrives stays due at ``pred``.
+
+The stream is locked while ``lock = 4``, which STATUS shows.
+
+Compressed line format
+----------------------
+
+A chunk codes one line of one slice, ``SLICE_WIDTH`` pixels, a multiple of 3,
+as groups of three pixels. Pixels are YCoCg-R: Y of 8 bits (0 to 255), Co and
+Cg of 9 bits in two's complement (-256 to 255).
+
+Substreams and muxwords
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line has three substreams, Y, Co and Cg, each a bit string written
+most significant bit first. The chunk is a sequence of muxwords of 64 bits.
+Muxword ``j`` is chunk bytes ``8j`` to ``8j+7``, and byte ``8j`` holds its bits
+63 to 56. The first bit of a substream is bit 63 of its first muxword.
+
+The muxwords follow the decoder's request model, which the encoder runs too.
+Let ``P(k)`` be the bits pushed to substream ``k`` so far, and ``C(k, g)`` the
+bits of substream ``k`` in groups 0 to ``g - 1``. Before group ``g`` is
+decoded, for ``k`` = Y, Co, Cg in this order, one muxword after another goes
+to substream ``k`` while ``P(k) - C(k, g - 1) < 128`` (with ``C(k, -1) = 0``).
+So the model decides for group ``g`` knowing the sizes of groups up to
+``g - 2``, which gives the hardware two groups of latency, and no group holds
+more than 64 bits of a substream. After the last group the rest of the chunk
+is zero and is not read.
+
+Group coding
+~~~~~~~~~~~~
+
+Every group starts with a mode bit in the Y substream: 0 for prediction, 1 for
+the indexed-color history.
+
+- History mode: three 5-bit indices follow in the Y substream, one a pixel.
+  Co and Cg have no bits for the group.
+- Prediction mode: each component has a size prefix and then three residuals
+  of ``s`` bits in two's complement, in pixel order.
+
+The size ``s`` of a component's group is the widest of its three quantized
+residuals, where the width of 0 is 0 and the width of ``v`` is the least
+``w`` with ``-2^(w-1) <= v <= 2^(w-1) - 1``. ``s`` is at most 9 for Y and 10
+for Co and Cg. The predicted size ``ps`` is the component's size in the
+previous prediction-mode group of the line, 0 at the line start. The prefix is
+``z`` ones and a zero, with ``z = 2(s - ps)`` for ``s >= ps`` and
+``z = 2(ps - s) - 1`` otherwise.
+
+Rate control
+~~~~~~~~~~~~
+
+The quantization level ``q`` of a group follows from the bits of the groups
+before it. A fullness ``F`` starts at 0 with each line. After each group,
+``F = F + bits - RC_TARGET``, where ``bits`` is the group's bits in all three
+substreams, and ``F`` is held to -2048 to 2047. ``q`` is 0 while ``F < 0``,
+else ``min(7, F div 64)``. Group 0 has ``q = 0``. Decoding the bits does not
+depend on ``q``, only dequantization does.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+For each component of pixel ``x`` of a line, ``a`` is the reconstructed pixel
+at ``x - 1``. When the line buffer holds the line above (the line is not the
+first of its slice row), ``b`` is the pixel above and ``c`` the one above and
+to the left, with ``c = b`` and ``a = b`` at ``x = 0``, and the prediction is
+the median of ``a``, ``b`` and ``a + b - c`` (the median edge detector). For
+the first line of a slice row the prediction is ``a``, with ``a`` = 128 for Y
+and 0 for Co and Cg at ``x = 0``.
+
+In prediction mode, the value is the prediction plus the residual shifted left
+by ``q``, held to the component's range. In history mode, the value is the
+history entry that the index names, all three components at once.
+
+The history has 32 entries and is cleared to zero (all components) at each line
+start. After each pixel it is updated: a pixel of prediction mode goes to the
+front (entry 0) and the others move back by one, the last dropping out; a
+pixel of history mode moves its entry to the front and the entries before it
+back by one. So the history needs no comparator in the loop.
+
+The reconstruction recurrence is one cycle. ``b``, ``c``, ``b - c``, the
+shifted residual and the history index are prepared at least a cycle ahead,
+so the loop holds the clamp to ``min(a, b)`` and ``max(a, b)`` of ``a + (b -
+c)``, the residual add, the range clamp and the history select. The clamp of
+``a + (b - c)`` to those bounds equals the median.
+
+Colour conversion
+~~~~~~~~~~~~~~~~~
+
+``t = Y - (Cg >> 1)``, ``G = Cg + t``, ``B = t - (Co >> 1)``, ``R = B + Co``,
+each held to 0 to 255, with arithmetic shifts.
+
+Output
+------
+
+Line order
+~~~~~~~~~~
+
+Rows go out in the order the media clocks release them, each row's lines in
+order, and each line as slice 0 then slice 1. A fill line has every pixel at
+``FILL_RGB``.
+
+CSI-2 packets
+~~~~~~~~~~~~~
+
+Virtual channel ``n`` carries stream ``n``. For each frame the packetizer sends
+a frame start (FS, data type 0x00) before the first line and a frame end (FE,
+data type 0x01) after the last, each with the 1722 frame number as its 16-bit
+data field. Each line is a long packet of data type 0x24 (RGB888) with word
+count ``6 x SLICE_WIDTH`` and each pixel as the bytes B, G, R.
+
+- The packet header is the data identifier (``VC << 6 | data type``), the
+  word count or data field low byte first, and the ECC byte.
+- The ECC byte is ``{2'b00, P5..P0}`` over the 24 header bits ``D0`` to
+  ``D23`` (``D0`` is bit 0 of the data identifier):
+
+  ==== =========================================================================
+  P0   D0 D1 D2 D4 D5 D7 D10 D11 D13 D16 D20 D21 D22 D23
+  P1   D0 D1 D3 D4 D6 D8 D10 D12 D14 D17 D20 D21 D22 D23
+  P2   D0 D2 D3 D5 D6 D9 D11 D12 D15 D18 D20 D21 D22
+  P3   D1 D2 D3 D7 D8 D9 D13 D14 D15 D19 D20 D21 D23
+  P4   D4 D5 D6 D7 D8 D9 D16 D17 D18 D19 D20 D22 D23
+  P5   D10 D11 D12 D13 D14 D15 D16 D17 D18 D19 D21 D22 D23
+  ==== =========================================================================
+
+- A long packet ends with the CRC-16 of its payload (polynomial
+  x^16 + x^12 + x^5 + 1, bits taken least significant first, start value
+  0xFFFF, no final inversion), low byte first. The payload
+  ``FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF FF 00 00 01``
+  gives 0x00F0.
+
+The packetizer keeps the state of each virtual channel (frame open, frame
+number, lines sent). A line that starts a frame on a channel that is still open
+first closes it with an FE. After a core reset, a disable, or a stream's return
+to unsynchronized, every open frame concerned is closed with an FE. A frame cut
+short by a reset or a disable is expected and has fewer lines.
+
+PPI
+~~~
+
+Every packet is one high-speed burst on the four data lanes. Packet byte ``i``
+goes to lane ``i mod 4`` as that lane's byte ``i div 4``, and lane byte ``2n``
+and ``2n+1`` go out in cycle ``n`` of the burst on bits 7 to 0 and 15 to 8 of
+``ppi_tx_data_hs[16*lane+15:16*lane]``. ``ppi_tx_valid_hs[2*lane]`` and
+``[2*lane+1]`` mark the valid bytes, so only the last cycle can have fewer.
+
+- The block raises ``ppi_tx_request_hs`` on all four lanes with the first word,
+  holds each word until a cycle in which every lane's ``ppi_tx_ready_hs`` is
+  high, and then presents the next word in the next cycle. Once ready is high,
+  a new word is presented in every cycle, so the valid bits never drop inside
+  a packet.
+- Request falls in the cycle after the last word is taken, and rises again only
+  after ready has been seen low.
+- ``ppi_tx_request_hs_clk`` is high whenever the ppi domain runs, so the clock
+  lane stays in high-speed mode between packets and a line costs only the data
+  lanes' entry and exit.
+- A long packet starts only with enough of the line buffered that the PPI
+  cannot run dry before its end. At two engines, slice 0 is made at 0.85
+  pixel/ns and the PPI takes 1.0 pixel/ns, so the packet needs a lead of
+  ``960 x (1/0.85 - 1/1.0) = 169`` pixels at its start. Engines are
+  back-pressured, never the packetizer.
+- The per-line budget at four cameras is 1,017 ppi_clk cycles: 721 of data
+  (5,766 bytes) and 135 of data-lane entry and exit.
+
+The testbench's D-PHY answers ready 110 cycles after request rises (entry) and
+needs request low for 25 cycles after a burst (exit) before the next entry
+starts counting.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 1.1765 ns (850 MHz)
+     - chip PLL, main domain
+   * - ``rx_clk``
+     - 6.4 ns (156.25 MHz)
+     - MAC, asynchronous
+   * - ``ppi_clk``
+     - 2.6667 ns (375 MHz)
+     - D-PHY TxByteClkHS, asynchronous
+   * - ``apb_clk``
+     - 10 ns (100 MHz)
+     - asynchronous
+
+Modes are ``func`` and ``shift``. In ``shift`` every clock port carries a
+100 MHz shift clock under its own name, with ``scan_en`` and ``scan_mode`` at 1.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset port. Its own domain sees it asserted at
+once and released through a ``reset_sync``. Other registers use a synchronous
+reset, because the kit has no scan flop with an asynchronous reset. A partner
+domain sees another domain's reset only through a two-stage ``sync_cell`` on
+its own clock, assertion included, so no register of a running domain takes an
+asynchronous edge. In ``scan_mode`` the synchronizers are bypassed and the
+tester drives each reset.
+
+Every reset must be asserted for at least 200 ns with all four clocks
+running. That covers 16 cycles of the slowest clock, which clears a partner's
+two-stage synchronizer and the crossing FIFO's pointer synchronizers with
+margin. The effects of each reset alone are in *avtp_vdec interface*.
+
+Disable
+~~~~~~~
+
+Disable stops the domains in data order, so it always completes:
+
+1. rx stops at the next frame boundary.
+2. core stops once rx has stopped (or is in reset) and the rx FIFO is empty.
+   It finishes the row in decode, drops waiting rows and filling slots without
+   counting them, and closes every open frame.
+3. ppi stops once core has stopped and the tx FIFO is empty, after the last
+   FE.
+
+Each domain's stopped acknowledgment is synchronized into STATUS. Each domain
+loads its shadow copy of the configuration only when enable rises while it is
+stopped.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - listener
+     - ``avtp_rx``
+     - rx
+     - beat capture, Ethernet, VLAN and 1722 parse, stream ID match, sequence check, payload realignment, end word
+   * - rx crossing
+     - ``rx_fifo``
+     - rx to core
+     - asynchronous FIFO of fragment words, Gray pointers
+   * - core control
+     - ``core_ctrl``
+     - core
+     - enable, shadow configuration, stop order, core counters, ``ptp_time_ns`` pin register
+   * - reassembly
+     - ``reasm_ctrl``, ``reasm_buffer``
+     - core
+     - slot table, placement, commit, release pointers, eviction; four banks
+   * - media clock
+     - ``media_clock``
+     - core
+     - per-stream line timers
+   * - row scheduler
+     - ``row_sched``
+     - core
+     - queue of released and dropped rows, line commands to the engines and the output
+   * - demultiplexer
+     - ``substream_demux``
+     - core
+     - chunk reads, muxword request model, three balance FIFOs an engine
+   * - slice engine
+     - ``slice_engine``
+     - core
+     - ``vlc_decoder`` x3, ``rate_control``, ``pixel_recon``, ``ich_history``, ``line_buffer``
+   * - stitch
+     - ``line_stitch``
+     - core
+     - puts a line's slices in order through the stitch memory, fill lines
+   * - colour
+     - ``ycocg_rgb``
+     - core
+     - YCoCg-R to RGB888, byte packing
+   * - tx crossing
+     - ``tx_fifo``
+     - core to ppi
+     - asynchronous FIFO of 64-bit byte words and line markers
+   * - packetizer
+     - ``csi2_tx``
+     - ppi
+     - short and long packets, ECC, CRC-16, lanes, PPI handshake, channel state
+   * - registers
+     - ``apb_regs``
+     - apb
+     - configuration, status, counters, interrupt
+   * - crossings
+     - ``status_sync``
+     - any pair
+     - request and acknowledge transfer of a counter block
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     -
+     - kit macros and cells
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+These signals join units written separately. All are on ``core_clk`` unless
+said otherwise, and a ``valid``/``ready`` pair transfers in a cycle where both
+are high.
+
+rx FIFO read side (``rx_fifo`` to ``reasm_ctrl``):
+
+- ``rd_valid``, ``rd_ready``, ``rd_kind[1:0]`` (0 header, 1 payload,
+  2 good end, 3 bad end), ``rd_data[127:0]``.
+- ``rd_abort``, a one-cycle pulse after the write side was reset; the FIFO is
+  then empty and a fragment in progress is discarded.
+- Header word: stream ``[1:0]``, frame ``[17:2]``, row ``[29:18]``, line
+  ``[31:30]``, slice ``[33:32]``, offset in 16-byte units ``[43:34]``, length
+  in 16-byte words ``[52:44]``, remainder bytes of the last word ``[56:53]``
+  (0 means 16), timestamp ``[88:57]``, other bits 0.
+
+Demultiplexer to engine ``e`` (``substream_demux`` to ``slice_engine``), for
+substream ``k`` = 0 (Y), 1 (Co), 2 (Cg):
+
+- ``mw_valid[k]``, ``mw_ready[k]``, ``mw_data[k][63:0]``: the balance FIFO
+  outputs.
+- ``line_valid``, ``line_ready``, ``line_above``: start a line, with
+  ``line_above`` high when the line buffer holds the line above.
+- ``group_valid`` with ``group_bits_y[5:0]``, ``group_bits_co[5:0]``,
+  ``group_bits_cg[5:0]``: the engine's parser reports each group's size in
+  bits, in group order; ``parse_done`` pulses after the last group of a line,
+  and the demultiplexer then drops what is left in the three FIFOs.
+
+Engine to stitch (``slice_engine`` to ``line_stitch``):
+
+- ``pix_valid``, ``pix_ready``, ``pix_data[25:0]`` as Y ``[25:18]``, Co
+  ``[17:9]``, Cg ``[8:0]``, and ``pix_last`` with the line's last pixel.
+
+Row scheduler to stitch (``row_sched`` to ``line_stitch``), one command a line
+or event:
+
+- ``cmd_valid``, ``cmd_ready``, ``cmd_kind[1:0]`` (0 decoded line, 1 fill
+  line, 2 close frame), ``cmd_stream[1:0]``, ``cmd_frame[15:0]``,
+  ``cmd_first`` (first line of its frame), ``cmd_last`` (last line of its
+  frame).
+
+tx FIFO (``line_stitch`` and ``ycocg_rgb`` to ``csi2_tx``), on its write side
+in core_clk and its read side in ppi_clk:
+
+- Each entry is ``{kind[1:0], payload[63:0]}``. Kind 0 is a line start with
+  stream ``[1:0]``, frame ``[17:2]``, ``first [18]``, ``last [19]`` and word
+  count in bytes ``[35:20]``. Kind 1 is eight payload bytes, byte 0 in bits
+  7 to 0 (the last word of a line padded with zeros). Kind 2 closes the frame
+  of stream ``[1:0]`` with frame number ``[17:2]``.
+
+Core control (``core_ctrl`` to the other core units):
+
+- Shadow configuration, loaded at enable: ``cfg_stream_enable[3:0]``,
+  ``cfg_slice_width[10:0]``, ``cfg_rows[11:0]``, ``cfg_slice_height[2:0]``,
+  ``cfg_chunk_bytes[12:0]``, ``cfg_frag_bytes[12:0]``, ``cfg_rc_target[7:0]``,
+  ``cfg_line_period[23:0]``, ``cfg_fill_rgb[23:0]``, and the derived
+  ``cfg_slot_words[8:0]``, ``cfg_slot_count[5:0]``, ``cfg_groups[8:0]``
+  (``SLICE_WIDTH / 3``) and ``cfg_ptp_time[31:0]`` (the registered
+  ``ptp_time_ns``).
+- ``core_run`` is high while the core is enabled. ``core_drain`` rises once a
+  disable has reached the core (rx stopped, rx FIFO empty): ``reasm_ctrl``
+  frees filling and complete slots, ``row_sched`` drops waiting rows and
+  issues close-frame commands, the row in decode finishes. Each unit then
+  raises its ``idle``, and ``core_ctrl`` stops the core and lowers
+  ``core_run``. A unit clears its state when ``core_run`` rises.
+- Event pulses counted by ``core_ctrl``: ``evt_late``, ``evt_window``,
+  ``evt_duplicate``, ``evt_no_slot``, ``evt_malformed``, ``evt_incomplete``,
+  ``evt_row_decoded``, ``evt_resync``, ``evt_lock_lost``; levels
+  ``stream_synced[3:0]`` and ``stream_locked[3:0]``.
+- ``ppi_reset_seen``, a pulse after the ppi domain was reset: the core drops
+  each stream's lines up to its next frame start.
+
+Scan and test
+-------------
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after global placement into 24 chains of at most 800 flops, each within one
+clock domain. Clock gates take ``scan_en`` as their test enable. No chain ends
+on a synchronizer's first stage, and the reset synchronizers stay off the
+chains. The scan ports stand in the RTL with ``scan_out`` tied low.
