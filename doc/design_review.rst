@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second round on the
+specification added the cases S1 to S4. The table keeps each failing case,
+its severity, the fix, and the testbench run or flow run that covers it.
+Testbench runs are named by their plusarg (``test=...``), see *Testbench*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two engines, 960-pixel slices, four aligned streams at slice height 2:
+       a 16 KB pool of 17 slots holds one row a stream, and the next row's
+       fragments, in any order, need 16 more slots while the first row waits
+       for the PPI. Fragments drop in every row period.
+     - serious
+     - Slots are freed as soon as the demultiplexer has read them, and the
+       registers refuse a configuration unless the slot count is at least
+       2 x streams x engines x slice height. Four streams run at slice
+       height 1 (16 slots of 960 bytes).
+     - ``test=workload`` (zero drops and fill lines), ``test=sh2``,
+       ``test=regs`` (slot rule refused), the Murphi message model at two
+       rows a stream
+   * - R2
+     - A fragment of a row that was already sent as fill takes a free slot,
+       which either drops the row twice or leaks, and after a frame-number
+       wrap is decoded from stale words.
+     - serious
+     - A release pointer per stream. A fragment at or behind it is late and
+       never takes a slot; one two or more rows ahead is out of window.
+     - ``test=faults`` (late and resent-after-release fragments, counters),
+       the Murphi message model
+   * - R3
+     - Disable, three configuration writes and enable within 100 ns: the core
+       sees the enable rise mid-row and loads a new slot size under occupied
+       slots.
+     - serious
+     - Each domain returns a synchronized stopped acknowledgment. Configuration
+       and enable writes get PSLVERR until every domain has stopped, and a
+       domain loads its shadow only on an enable rise from stopped.
+     - ``test=disable``, ``test=regs`` (first APB access after reset)
+   * - R4
+     - A core reset during one channel's frame leaves the other channels'
+       frames open, and their next FS follows FS.
+     - serious
+     - The packetizer keeps each virtual channel's frame state and closes
+       every open frame with FE after a core reset, a disable or an abort.
+       After a ppi reset the core drops each stream up to its next frame
+       start.
+     - the PPI protocol checker in every run, ``test=resets``,
+       ``test=reset_min``, ``test=disable``
+   * - R5
+     - A throughput figure counted at the PPI passes near 840 even when
+       completion never fires, and a perfect block paced at exactly 60 frames
+       per second gives 707.8.
+     - serious
+     - The workload offers 61.2 frames per second a stream, fails on any drop
+       or fill line, and counts only pixels of lines that match the reference
+       model, in a window after each stream's first row.
+     - ``test=workload``, the sign-off fault "completion stuck low"
+   * - R6
+     - The PPI drains 1.0 pixel/ns and engine 0 makes 0.85 pixel/ns, so a
+       packet started on the first pixel runs dry after about 57 pixels.
+     - minor
+     - A long packet starts only with a lead of 169 pixels buffered, and the
+       engines are back-pressured instead of the packetizer.
+     - the in-packet valid assertion of the protocol checker, every run
+   * - R7
+     - With data lanes returning to LP after each packet and the clock lane
+       dropping too, a line takes about 1,036 cycles against the 1,017 that
+       four cameras allow.
+     - minor
+     - The HS clock lane runs while the block is enabled, and the
+       specification gives the per-line budget (721 + 135 within 1,017).
+     - the testbench's D-PHY model (110 cycles entry, 25 exit) and
+       ``test=workload``
+   * - R8
+     - An 80 ps early macro clock at SS is about 45 ps at FF, short of the
+       58 ps of macro input hold and uncertainty.
+     - minor
+     - The macro group's target is L minus 115 ps at SS, and the hold
+       buffers still needed at the macro inputs count in the hold figure.
+     - FF hold report at the macro input pins after clock tree synthesis
+       (open: the flow has not reached the tree yet)
+   * - R9
+     - A read-capture group at L + 80 ps reaches 352 ps with the late derate,
+       over the 350 ps cap, and scan hops into it miss hold at FF.
+     - minor
+     - The group is dropped. A further group is added only where a placed
+       path needs it.
+     - SS latency report at every core_clk sink (open: after the tree)
+   * - R10
+     - With R0 and MY only, the north macros' clock pins face the north edge,
+       up to 260 um of route from the root.
+     - minor
+     - R0, MY, MX and R180 are allowed, each clock pin faces the middle of the
+       die, and the trunk runs on M6 and M7.
+     - the floorplan check in CI (orientation), and the tree's latency report
+       at the nine macro clock pins (open: after the tree)
+   * - S1
+     - A camera that restarts its frame numbers is behind the release pointer
+       for good, so all its fragments are late.
+     - serious
+     - After 16 consecutive late or out-of-window fragments the stream
+       returns to unsynchronized, its open frame is closed, and it
+       synchronizes again on the next row 0.
+     - ``test=restart``
+   * - S2
+     - Disable at full load: the packetizer stops at its row boundary while
+       the engines still decode a row that does not fit in the stitch memory
+       and the tx FIFO, so the core never stops.
+     - serious
+     - Domains stop in data order (rx, then core, then ppi), each once the
+       one before it has stopped and the FIFO between them is empty.
+     - ``test=disable`` (with the PPI stalled as well)
+   * - S3
+     - An asynchronous reset assertion reaches registers with synchronous
+       resets in a partner domain that keeps running, so some see it a cycle
+       before others and the FIFO pointer and the reassembly state disagree.
+     - serious
+     - A partner domain sees another domain's reset only through a two-stage
+       synchronizer on its own clock, assertion included, and the minimum
+       reset length (200 ns) covers it.
+     - ``test=reset_min`` (assertion swept across a transfer between clocks),
+       the crossings check of the sign-off
+   * - S4
+     - The FCS of a frame is known only at its end, and nothing tells the
+       reassembly that words already placed came from a bad frame.
+     - serious
+     - The listener ends every fragment with a good or bad word, and the
+       reassembly commits a range, and keeps a newly taken slot, only on
+       good.
+     - ``test=faults`` (bad FCS), the Murphi pipeline model
