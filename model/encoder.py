@@ -232,24 +232,30 @@ def encode_slice_row(rgb_lines, chunk_bytes, rc_target):
 
 # LINE TEST OUTPUT
 
-def write_line_test(folder, slice_width, chunk_bytes, rc_target, seed, lines):
+def write_line_test(folder, slice_width, chunk_bytes, rc_target, seed, lines, kind="mixed"):
     from . import pictures
     from .decoder import decode_chunk
 
     os.makedirs(folder, exist_ok=True)
-    picture = pictures.mixed(2 * slice_width, lines, seed)
+    picture = getattr(pictures, kind)(2 * slice_width, lines, seed)
     rgb_lines = [row[:slice_width] for row in picture]
     chunks, recon = encode_slice_row(rgb_lines, chunk_bytes, rc_target)
 
     summary = {"slice_width": slice_width, "chunk_bytes": chunk_bytes,
-               "rc_target": rc_target, "seed": seed, "lines": lines}
+               "rc_target": rc_target, "seed": seed, "lines": lines, "picture": kind,
+               "command": "python3 -m model.encoder --line-test " + " ".join(sys.argv[2:])}
     with open(os.path.join(folder, "config.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")
     above = None
     for number, chunk in enumerate(chunks):
-        line = decode_chunk(chunk, slice_width, rc_target, above)
+        trace = []
+        line = decode_chunk(chunk, slice_width, rc_target, above, trace)
         assert line == recon[number]
+        with open(os.path.join(folder, f"groups{number}.hex"), "w") as handle:
+            for group in trace:
+                y_bits, co_bits, cg_bits = group.bits
+                handle.write(f"{group.q:x}{int(group.history):x}{y_bits:02x}{co_bits:02x}{cg_bits:02x}\n")
         with open(os.path.join(folder, f"chunk{number}.hex"), "w") as handle:
             for j in range(0, len(chunk), 8):
                 handle.write(chunk[j:j + 8].hex() + "\n")
@@ -271,10 +277,13 @@ def main(argv=None):
     parser.add_argument("--rc-target", type=int, default=22)
     parser.add_argument("--lines", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--picture", default="mixed",
+                        choices=["gradient", "edges", "palette", "mixed", "columns",
+                                 "graded_noise", "noise_and_palette"])
     args = parser.parse_args(argv)
     try:
         write_line_test(args.line_test, args.slice_width, args.chunk_bytes,
-                        args.rc_target, args.seed, args.lines)
+                        args.rc_target, args.seed, args.lines, args.picture)
     except ChunkOverflow as error:
         sys.exit(f"encoder: {error}")
 

@@ -131,3 +131,21 @@ def test_first_line_prediction_start():
     chunk, line, groups = encode_line(source, 256, 22)
     assert all(sum(g["bits"]) == 4 for g in groups)
     assert line == source
+
+
+def test_line_test_output(tmp_path):
+    from model.encoder import main
+    main(["--line-test", str(tmp_path), "--slice-width", "96", "--chunk-bytes", "256",
+          "--lines", "2", "--picture", "edges"])
+    chunk = bytes.fromhex((tmp_path / "chunk1.hex").read_text().replace("\n", ""))
+    above_words = (tmp_path / "pixels0.hex").read_text().split()
+    above = []
+    for word in above_words:
+        value = int(word, 16)
+        co = (value >> 9) & 0x1FF
+        cg = value & 0x1FF
+        above.append((value >> 18, co - 512 if co >> 8 else co, cg - 512 if cg >> 8 else cg))
+    line = decode_chunk(chunk, 96, 22, above)
+    words = [f"{(y << 18) | ((co & 0x1FF) << 9) | (cg & 0x1FF):07x}" for y, co, cg in line]
+    assert words == (tmp_path / "pixels1.hex").read_text().split()
+    assert len((tmp_path / "groups1.hex").read_text().split()) == 32
