@@ -1,0 +1,102 @@
+import filecmp
+import os
+
+import pytest
+
+from model import avtp, gen_cases
+from model.decoder import decode_chunk
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "cases")
+LINE_DIGITS = {"regs.hex": 11, "rx.hex": 27, "expect.hex": 16, "params.hex": 8}
+
+
+def read_frames(folder):
+    frames = []
+    current = bytearray()
+    with open(os.path.join(folder, "rx.hex")) as handle:
+        for line in handle:
+            value = int(line, 16)
+            if line.strip() == "f" * 27:
+                break
+            keep = (value >> 64) & 0xFF
+            data = (value & ((1 << 64) - 1)).to_bytes(8, "little")
+            current += data[:bin(keep).count("1")]
+            if (value >> 72) & 1:
+                frames.append((bytes(current), bool((value >> 73) & 1)))
+                current = bytearray()
+    return frames
+
+
+@pytest.fixture(scope="module")
+def regenerated(tmp_path_factory):
+    root = tmp_path_factory.mktemp("cases")
+    gen_cases.main([str(root)])
+    return root
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_committed_case_is_current(regenerated, name):
+    fresh = os.path.join(regenerated, name)
+    committed = os.path.join(CASES, name)
+    names = sorted(os.listdir(fresh))
+    assert sorted(os.listdir(committed)) == names
+    match, mismatch, errors = filecmp.cmpfiles(fresh, committed, names, shallow=False)
+    assert not mismatch and not errors
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_file_format(name):
+    folder = os.path.join(CASES, name)
+    for file_name, digits in LINE_DIGITS.items():
+        with open(os.path.join(folder, file_name)) as handle:
+            lines = handle.read().split("\n")
+        assert lines[-1] == ""
+        for line in lines[:-1]:
+            assert len(line) == digits and int(line, 16) >= 0
+        if file_name != "params.hex":
+            assert lines[-2] == "f" * digits
+    with open(os.path.join(folder, "params.hex")) as handle:
+        assert len(handle.read().split()) == len(gen_cases.PARAMS)
+
+
+def test_total_size():
+    total = 0
+    for name in gen_cases.CASES:
+        folder = os.path.join(CASES, name)
+        total += sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+    assert total < 20e6
+
+
+def test_traffic_starts_after_register_writes():
+    for name in gen_cases.CASES:
+        with open(os.path.join(CASES, name, "rx.hex")) as handle:
+            assert int(handle.readline()[:8], 16) >= gen_cases.TRAFFIC_START_NS
+
+
+def test_codec_case_coverage():
+    folder = os.path.join(CASES, "codec")
+    chunks = {}
+    for data, bad in read_frames(folder):
+        fields = avtp.parse(data)
+        key = (fields["stream_id"], fields["frame"], fields["row"], fields["slice"], fields["line"])
+        chunk = chunks.setdefault(key, bytearray(1024))
+        chunk[fields["offset_bytes"]:fields["offset_bytes"] + len(fields["payload"])] = fields["payload"]
+    seen_q = set()
+    history = up = down = with_above = 0
+    lines = {}
+    for key in sorted(chunks):
+        above = lines.get(key[:4] + (key[4] - 1,))
+        trace = []
+        lines[key] = decode_chunk(bytes(chunks[key]), 480, 28, above, trace)
+        with_above += above is not None
+        previous = [0, 0, 0]
+        for group in trace:
+            seen_q.add(group.q)
+            if group.history:
+                history += 1
+                continue
+            up += sum(group.sizes[k] > previous[k] for k in range(3))
+            down += sum(group.sizes[k] < previous[k] for k in range(3))
+            previous = group.sizes
+    assert seen_q == set(range(8))
+    assert history and up and down and with_above
