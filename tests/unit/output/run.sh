@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+work="${OUTPUT_TEST_DIR:-$root/build/unit/output}"
+threads="${OUTPUT_TEST_THREADS:-2}"
+mkdir -p "$work"
+
+flags=(--binary --timing --assert -O1 -j "$threads" -Wno-fatal -Wno-lint -Wno-style
+       --x-assign unique --x-initial unique)
+
+build() {
+  local top="$1"
+  shift
+  verilator "${flags[@]}" --top-module "$top" --Mdir "$work/$top" -o "$top" "$@" \
+    > "$work/$top.build.log" 2>&1 || { cat "$work/$top.build.log"; exit 1; }
+}
+
+status=0
+
+run() {
+  local top="$1"
+  local name="$2"
+  shift 2
+  local log="$work/$name.log"
+  "$work/$top/$top" +verilator+rand+reset+2 "$@" > "$log" 2>&1 || true
+  if grep -q "^PASS $top" "$log"; then
+    echo "pass $name: $(grep -v -e '^PASS' -e '^- ' "$log" | tail -n 2 | tr '\n' ' ')"
+  else
+    echo "FAIL $name (log $log)"
+    grep -m 5 -e ERROR -e FAIL -e Assertion "$log" || true
+    status=1
+  fi
+}
+
+build tb_csi2_tx "$here/tb_csi2_tx.sv" "$root/rtl/csi2_tx.sv" "$root/rtl/tx_fifo.sv" \
+  "$root/rtl/sync_cell.sv"
+
+run tb_csi2_tx csi2_tx +verilator+seed+1
+
+exit $status
