@@ -1,6 +1,4 @@
-
 SIZE_MAX = (9, 10, 10)
-WIDTH = (8, 9, 9)
 HISTORY = 32
 FIRST_LEFT = (128, 0, 0)
 
