@@ -36,7 +36,17 @@ run() {
 
 build tb_csi2_tx "$here/tb_csi2_tx.sv" "$root/rtl/csi2_tx.sv" "$root/rtl/tx_fifo.sv" \
   "$root/rtl/sync_cell.sv"
+build tb_stitch "$here/tb_stitch.sv" "$here/fakeram_256x128.sv" "$root/rtl/line_stitch.sv" \
+  "$root/rtl/ycocg_rgb.sv" "$root/rtl/sram_256x128.sv"
 
 run tb_csi2_tx csi2_tx +verilator+seed+1
+run tb_stitch stitch_960_full +verilator+seed+2 +width=960 +sink=0
+run tb_stitch stitch_960_ppi +verilator+seed+3 +width=960 +sink=1
+run tb_stitch stitch_1023_full +verilator+seed+4 +width=1023 +sink=0
+run tb_stitch stitch_1023_ppi +verilator+seed+9 +width=1023 +sink=1
+run tb_stitch stitch_1020_stalls +verilator+seed+5 +width=1020 +sink=2 +busy=20
+run tb_stitch stitch_963_busy +verilator+seed+6 +width=963 +sink=1 +busy=40
+run tb_stitch stitch_9_stalls +verilator+seed+7 +width=9 +sink=2 +busy=50
+run tb_stitch stitch_3_ppi +verilator+seed+8 +width=3 +sink=1
 
 exit $status
