@@ -141,7 +141,7 @@ module slice_engine (
   logic        report;
   logic [2:0]  q;
 
-  assign fetch = parsing;
+  assign fetch = parsing & ~parse_done;
   assign more = parsed != cfg_groups;
 
   assign go_a = parsing & ~step_b & (more | pending)
