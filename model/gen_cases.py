@@ -27,7 +27,7 @@ PARAMS = (
     "fill_lines", "late", "duplicate", "no_slot", "window", "incomplete",
     "malformed", "rx_fragments", "rx_ignored", "rx_errors", "seq_gaps",
     "rows_decoded", "resync", "lines_sent", "frames_sent",
-    "stream_enable", "chunk_bytes", "frag_bytes", "fill_rgb",
+    "stream_enable", "chunk_bytes", "frag_bytes", "fill_rgb", "ptp_hold_ns",
 )
 COUNTER_PARAMS = PARAMS[6:21]
 
@@ -80,8 +80,9 @@ def ppi_finish(model, config):
 
 
 def write_case(root, name, title, description, config, traffic, hold_ns,
-               flags=0, window_from_row=None, counters_checked=True):
-    model = predict(config, traffic, hold_ns, flags)
+               flags=0, window_from_row=None, counters_checked=True,
+               until_ns=None, margin_ns=10000, ptp_hold_ns=0):
+    model = predict(config, traffic, hold_ns, flags, until=until_ns)
     folder = os.path.join(root, name)
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -108,7 +109,7 @@ def write_case(root, name, title, description, config, traffic, hold_ns,
                 words += 1
         handle.write("f" * 16 + "\n")
 
-    run_ns = int(math.ceil((ppi_finish(model, config) + 10000) / 1000) * 1000)
+    run_ns = int(math.ceil((ppi_finish(model, config) + margin_ns) / 1000) * 1000)
     window_ns = 0
     if window_from_row is not None:
         first = min(s.index for s in model.streams if s.due_times)
@@ -119,7 +120,7 @@ def write_case(root, name, title, description, config, traffic, hold_ns,
         slice_height=config.slice_height, rows=config.rows, run_ns=run_ns,
         window_ns=window_ns, stream_enable=config.stream_enable,
         chunk_bytes=config.chunk_bytes, frag_bytes=config.frag_bytes,
-        fill_rgb=config.fill_rgb)
+        fill_rgb=config.fill_rgb, ptp_hold_ns=ptp_hold_ns)
     if not counters_checked:
         for name in COUNTER_PARAMS:
             values[name] = NOT_CHECKED
@@ -195,11 +196,13 @@ Four phase-aligned streams at SLICE_HEIGHT 1 and 1920 pixels a line, paced at
 61.2 frames/s. Each row period carries the 24 fragments of the four streams'
 rows in random order, and each row is presented about 3 us after its last
 fragment. Eight rows make two frames of every stream. Stream 3 numbers its
-frames across 0xFFFF. After the traffic, each stream's next two rows come due
-with no fragment and go out as fill lines, after which the stream returns to
-unsynchronized and its frame is closed. The throughput window starts at the
-due time of the second row.
-""", config, schedule.build(), hold_ns=10000, window_from_row=1)
+frames across 0xFFFF. From 1 us after the last row's presentation time the
+testbench holds the gPTP time, so no further row comes due, no fill line is
+expected and any one fails the run.
+The throughput window starts at the due time of the second row.
+""", config, schedule.build(), hold_ns=10000, window_from_row=1,
+        until_ns=stamps[run_rows - 1] + 1000, margin_ns=2000,
+        ptp_hold_ns=int(stamps[run_rows - 1]) + 1000)
 
 
 def case_sh2(root):
