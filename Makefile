@@ -1,0 +1,114 @@
+DESIGN := avtp_vdec
+include tools/tools.mk
+
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+STAGE_DIR := $(BUILD)/stages
+REPORT_DIR := $(BUILD)/reports
+LOG_DIR := $(BUILD)/logs
+STAMP_DIR := $(BUILD)/stamps
+
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+setting = $(shell echo 'source flow/settings.tcl; puts [join $$$(1)]' | tclsh)
+SLOW_LIBS := $(call setting,slow_libs)
+MACRO_LIBS := $(call setting,macro_libs)
+SEQ_LIB := $(filter %SEQ_RVT_SS_nldm_220123.lib,$(SLOW_LIBS))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SETTINGS := flow/settings.tcl flow/stage.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc) constraints/scan_chains.tcl
+export THREADS STAGE_DIR REPORT_DIR
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place gate equivalence early check_floorplan ci ci-flow clean-flow FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates: the stamp holds their hashes
+# and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+$(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(RTL_SOURCES))
+
+$(SYNTH_DIR)/netlist.v: $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1
+	$(call elaborate_rtl,$(SYNTH_DIR)/elaborated.v)
+	python3 flow/wrapper_map.py $(SYNTH_DIR)/elaborated.v $(DESIGN) $(SYNTH_DIR)/wrappers.tsv
+
+synth: $(SYNTH_DIR)/netlist.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, as .odb and as DEF.
+define layout_stage
+$(STAMP_DIR)/$(1): $(3) flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$$(call stamp,$(3) flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS),$(1))
+
+$(STAGE_DIR)/$(2).odb: $(STAMP_DIR)/$(1)
+	@mkdir -p $(STAGE_DIR) $(REPORT_DIR) $(LOG_DIR)
+	NETLIST=$(SYNTH_DIR)/netlist.v WRAPPERS=$(SYNTH_DIR)/wrappers.tsv $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+
+$(1): $(STAGE_DIR)/$(2).odb
+endef
+
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/netlist.v))
+$(eval $(call layout_stage,pdn,pdn,$(STAGE_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,scan_swap,$(STAGE_DIR)/pdn.odb $(SYNTH_DIR)/wrappers.tsv))
+$(eval $(call layout_stage,global_place,global_place,$(STAGE_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,$(STAGE_DIR)/global_place.odb $(SYNTH_DIR)/wrappers.tsv))
+$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb))
+
+# CI GATE
+# Both modes' constraints on the placed design, the equivalence of its netlist with the RTL, the early
+# sign-off on its DEF and the floorplan and scan targets.
+gate: $(STAGE_DIR)/placed.odb
+	GATE_SDC=constraints/avtp_vdec.func.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_func.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/gate_func.log; exit 1; }
+	GATE_SDC=constraints/avtp_vdec.shift.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_shift.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/gate_shift.log; exit 1; }
+	@grep -h "^gate:" $(LOG_DIR)/gate_func.log $(LOG_DIR)/gate_shift.log
+
+EQUIV_DIR := $(BUILD)/equivalence
+equivalence: $(STAGE_DIR)/placed.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/layout
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	$(LAYOUT) flow/equivalence_netlist.tcl > $(LOG_DIR)/equivalence_netlist.log 2>&1
+	cp $(STAGE_DIR)/equivalence.v $(EQUIV_DIR)/layout/netlist.v
+	$(call write_reference,$(EQUIV_DIR)/reference/ref.v)
+	$(call equivalence_job,$(EQUIV_DIR)/job.yaml)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || { tail -30 run.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/run.log
+
+early: $(STAGE_DIR)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/placed.def > $(LOG_DIR)/early.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/early.log; exit 1; }
+	@tail -1 $(LOG_DIR)/early.log
+
+check_floorplan: $(STAGE_DIR)/placed.odb
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/placed.def --netlist $(SYNTH_DIR)/netlist.v \
+	  --wrappers $(SYNTH_DIR)/wrappers.tsv
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+ci-flow: place
+	$(MAKE) gate
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
