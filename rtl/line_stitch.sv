@@ -60,13 +60,17 @@ module line_stitch #(
   logic [10:0] lead_words;
 
   assign words_now = 9'((11'(cfg_slice_width) + 11'd3) >> 2);
-  assign clear = rst || !core_run || !run_seen;
 
+  // State clears while the core is stopped and for two cycles after
+  // core_run rises, so the pointers start from the configuration just loaded.
+  // The clear is registered to keep it off the handshake paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       run_seen <= 1'b0;
+      clear <= 1'b1;
     end else begin
       run_seen <= core_run;
+      clear <= !core_run || !run_seen;
     end
   end
 
@@ -90,7 +94,7 @@ module line_stitch #(
   logic [1:0][10:0]       pending_next;
   logic [1:0][10:0]       written;       // next word each engine writes
   logic [1:0]             word_done;
-  logic [1:0]             slice_end;
+  logic [1:0]             slice_end;     // the next pixel ends the slice
   logic [1:0]             take_pixel;
   logic [1:0]             room;
   logic [1:0]             grant_write;
@@ -101,7 +105,6 @@ module line_stitch #(
     logic [103:0] word;
     logic [10:0]  after;
 
-    assign slice_end[e] = pixel_index[e] == width_last;
     assign word_done[e] = held[e] == 2'd3 || slice_end[e];
     assign pix_ready[e] = !clear && !(pending[e] && word_done[e]);
     assign take_pixel[e] = pix_valid[e] && pix_ready[e];
@@ -122,6 +125,7 @@ module line_stitch #(
     always_ff @(posedge clk) begin
       if (clear) begin
         pixel_index[e] <= '0;
+        slice_end[e] <= 1'b0;
         held[e] <= '0;
         gather_ptr[e] <= (e == 0) ? 11'd0 : 11'(words_now);
         written[e] <= (e == 0) ? 11'd0 : 11'(words_now);
@@ -129,6 +133,7 @@ module line_stitch #(
       end else begin
         if (take_pixel[e]) begin
           pixel_index[e] <= slice_end[e] ? 10'd0 : pixel_index[e] + 10'd1;
+          slice_end[e] <= !slice_end[e] && pixel_index[e] + 10'd1 == width_last;
           held[e] <= word_done[e] ? 2'd0 : held[e] + 2'd1;
         end
         if (take_pixel[e] && word_done[e]) begin
@@ -199,7 +204,8 @@ module line_stitch #(
   logic [3:0]      drop;
   logic            dropped;
   logic            take_cmd;
-  logic [10:0]     fill_distance;
+  logic [1:0][10:0] fill_distance;
+  logic [1:0]      written_ahead;
   logic [10:0]     lead_distance;
   logic            word_ready;
   logic            word_step;
@@ -215,8 +221,12 @@ module line_stitch #(
   assign take_cmd = cmd_valid && cmd_ready;
   assign dropped = drop[cmd_stream] && !cmd_first;
 
-  assign fill_distance = (second_slice ? written[1] : written[0]) - rd_ptr;
-  assign word_ready = fill_distance != 11'd0 && !fill_distance[10] && words_left != 10'd0;
+  // Both distances are formed at once so the slice select comes last.
+  assign fill_distance[0] = written[0] - rd_ptr;
+  assign fill_distance[1] = written[1] - rd_ptr;
+  assign written_ahead[0] = fill_distance[0] != 11'd0 && !fill_distance[0][10];
+  assign written_ahead[1] = fill_distance[1] != 11'd0 && !fill_distance[1][10];
+  assign word_ready = (second_slice ? written_ahead[1] : written_ahead[0]) && words_left != 10'd0;
   assign lead_distance = written[0] - line_base;
   assign word_pixels = (slice_left == 9'd1) ? last_pixels : 3'd4;
 

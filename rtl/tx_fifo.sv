@@ -31,7 +31,7 @@ module tx_fifo #(
   logic          wr_reset;
   logic [2:0]    wr_reset_age;
   logic          write;
-  logic          full;
+  logic [ADDR:0] wr_count;
   logic [ADDR:0] wr_ptr;
   logic [ADDR:0] wr_ptr_next;
   logic [ADDR:0] wr_gray;
@@ -78,10 +78,15 @@ module tx_fifo #(
   // pointer jump, so it never takes a stale entry.
   assign wr_reset = wr_rst || wr_peer_rst;
   assign rd_ptr_seen = gray_to_binary(rd_gray_seen);
-  assign full = (wr_ptr - rd_ptr_seen) == (ADDR + 1)'(DEPTH);
-  assign wr_ready = wr_reset || !full;
-  assign write = wr_valid && !wr_reset && !full;
+  assign write = wr_valid && wr_ready && !wr_reset;
   assign wr_ptr_next = wr_ptr + 1'b1;
+  assign wr_count = (wr_ptr - rd_ptr_seen) + {{ADDR{1'b0}}, write};
+
+  // Ready is registered. The entries the read side frees show up one cycle
+  // late, and the count after this cycle's write never overstates the room.
+  always_ff @(posedge wr_clk) begin
+    wr_ready <= wr_reset || wr_count < (ADDR + 1)'(DEPTH);
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
