@@ -94,6 +94,7 @@ module tb_rx;
 
   // EXPECTED COUNTS AND ENTRIES
   int           errors = 0;
+  bit           passed = 1'b0;
   int           expect_fragments = 0;
   int           expect_ignored = 0;
   int           expect_errors = 0;
@@ -207,7 +208,7 @@ module tb_rx;
       while (gaps != 0 && $urandom_range(99) < gaps) begin
         tvalid <= 1'b0;
         tdata <= 64'($urandom);
-        @(posedge rx_clk);
+        @(negedge rx_clk);
       end
       for (int i = 0; i < 8; i++) begin
         tdata[8*i +: 8] <= (8*b + i < bytes.size()) ? bytes[8*b + i] : 8'($urandom);
@@ -216,7 +217,7 @@ module tb_rx;
       tvalid <= 1'b1;
       tlast <= (b == beats - 1);
       tuser <= (b == beats - 1) && fcs_bad;
-      @(posedge rx_clk);
+      @(negedge rx_clk);
     end
     tvalid <= 1'b0;
     tlast <= 1'b0;
@@ -349,7 +350,7 @@ module tb_rx;
     int idle;
     idle = 0;
     while (idle < 40) begin
-      @(posedge rx_clk);
+      @(negedge rx_clk);
       idle = (rd_empty && !wr_valid) ? idle + 1 : 0;
     end
   endtask
@@ -382,6 +383,7 @@ module tb_rx;
   endtask
 
   // TEST SEQUENCE
+  // Stimulus changes on falling edges, away from the edges the design samples
   frame_t frame;
   logic [7:0] runt [$];
 
@@ -392,17 +394,17 @@ module tb_rx;
     void'($urandom(errors));
     errors = 0;
 
-    repeat (4) @(posedge rx_clk);
+    repeat (4) @(negedge rx_clk);
     core_rst <= 1'b0;
     rx_rst <= 1'b0;
-    repeat (4) @(posedge rx_clk);
+    repeat (4) @(negedge rx_clk);
     if (!stopped) fail("not stopped after reset");
 
     // A frame before enable is not taken
     frame = default_frame(ID0, 64);
     send_frame(frame, 1'b0);
     enable <= 1'b1;
-    repeat (6) @(posedge rx_clk);
+    repeat (6) @(negedge rx_clk);
     if (stopped) fail("not running after enable");
     check_counts("before enable");
 
@@ -509,7 +511,7 @@ module tb_rx;
     reader_stall = 1'b1;
     frame = default_frame(ID0, 1000);
     send_frame(frame, 1'b1, 1);
-    repeat (20) @(posedge rx_clk);
+    repeat (20) @(negedge rx_clk);
     if (wr_room != 4'd0) fail($sformatf("room %0d with the reader stopped", wr_room));
     reader_stall = 1'b0;
     check_counts("overflow");
@@ -521,7 +523,7 @@ module tb_rx;
     send_frame(frame);
     frame = default_frame(ID1, 80);
     send_frame(frame, 1'b1, 2);
-    repeat (20) @(posedge rx_clk);
+    repeat (20) @(negedge rx_clk);
     reader_stall = 1'b0;
     check_counts("overflow after a frame");
 
@@ -531,15 +533,15 @@ module tb_rx;
     fork
       send_frame(frame, 1'b0);
       begin
-        repeat (30) @(posedge rx_clk);
+        repeat (30) @(negedge rx_clk);
         core_rst <= 1'b1;
-        repeat (32) @(posedge rx_clk);
+        repeat (32) @(negedge rx_clk);
         core_rst <= 1'b0;
       end
     join
     expected.delete();
     expect_errors++;
-    repeat (10) @(posedge rx_clk);
+    repeat (10) @(negedge rx_clk);
     discard = 1'b0;
     frame = default_frame(ID0, 50);
     send_frame(frame);
@@ -552,14 +554,14 @@ module tb_rx;
     fork
       send_frame(frame, 1'b0);
       begin
-        repeat (40) @(posedge rx_clk);
+        repeat (40) @(negedge rx_clk);
         rx_rst <= 1'b1;
       end
     join
     expected.delete();
     tvalid <= 1'b1;
     tdata <= '1;
-    repeat (20) @(posedge rx_clk);
+    repeat (20) @(negedge rx_clk);
     if (discard) fail("no abort after the rx reset");
     clear_expected_counts();
     rx_rst <= 1'b0;
@@ -574,13 +576,13 @@ module tb_rx;
     fork
       send_frame(frame);
       begin
-        repeat (10) @(posedge rx_clk);
+        repeat (10) @(negedge rx_clk);
         enable <= 1'b0;
-        repeat (20) @(posedge rx_clk);
+        repeat (20) @(negedge rx_clk);
         if (stopped) fail("stopped inside a frame");
       end
     join
-    repeat (10) @(posedge rx_clk);
+    repeat (10) @(negedge rx_clk);
     if (!stopped) fail("not stopped after the frame");
     frame = default_frame(ID0, 50);
     send_frame(frame, 1'b0);
@@ -588,7 +590,7 @@ module tb_rx;
 
     // Enable again loads the shadow and clears the counters
     enable <= 1'b1;
-    repeat (6) @(posedge rx_clk);
+    repeat (6) @(negedge rx_clk);
     clear_expected_counts();
     frame = default_frame(ID0, 50);
     send_frame(frame);
@@ -599,7 +601,7 @@ module tb_rx;
       $fatal(1, "tb_rx: %0d errors", errors);
     end
     $display("tb_rx: PASS");
-    $finish;
+    passed = 1'b1;
   end
 
   initial begin
