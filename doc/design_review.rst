@@ -71,8 +71,9 @@ Testbench runs are named by their plusarg (``test=...``), see *Testbench*.
      - The PPI drains 1.0 pixel/ns and engine 0 makes 0.85 pixel/ns, so a
        packet started on the first pixel runs dry after about 57 pixels.
      - minor
-     - A long packet starts only with a lead of 169 pixels buffered, and the
-       engines are back-pressured instead of the packetizer.
+     - A long packet starts only once 144 pixels of slice 0 are buffered
+       (the stitch holds 172), and the engines are back-pressured instead of
+       the packetizer.
      - the in-packet valid assertion of the protocol checker, every run
    * - R7
      - With data lanes returning to LP after each packet and the clock lane

@@ -368,7 +368,8 @@ Colour conversion
 ~~~~~~~~~~~~~~~~~
 
 ``t = Y - (Cg >> 1)``, ``G = Cg + t``, ``B = t - (Co >> 1)``, ``R = B + Co``,
-each held to 0 to 255, with arithmetic shifts.
+with arithmetic shifts. ``R`` is computed from ``B`` before its clamp, and then
+``R``, ``G`` and ``B`` are each held to 0 to 255.
 
 Output
 ------
@@ -436,9 +437,11 @@ and ``2n+1`` go out in cycle ``n`` of the burst on bits 7 to 0 and 15 to 8 of
   lanes' entry and exit.
 - A long packet starts only with enough of the line buffered that the PPI
   cannot run dry before its end. At two engines, slice 0 is made at 0.85
-  pixel/ns and the PPI takes 1.0 pixel/ns, so the packet needs a lead of
-  ``960 x (1/0.85 - 1/1.0) = 169`` pixels at its start. Engines are
-  back-pressured, never the packetizer.
+  pixel/ns and the PPI takes 1.0 pixel/ns, so the packet must start no
+  earlier than ``960 x (1/0.85 - 1/1.0) = 169`` ns after slice 0's first
+  pixel, when ``960 x (1 - 0.85) = 144`` pixels are buffered. The stitch
+  holds the line start back until 43 words (172 pixels) of slice 0 are in
+  its memory. Engines are back-pressured, never the packetizer.
 - The per-line budget at four cameras is 1,017 ppi_clk cycles: 721 of data
   (5,766 bytes) and 135 of data-lane entry and exit.
 
@@ -622,7 +625,7 @@ in core_clk and its read side in ppi_clk:
 
 - Each entry is ``{kind[1:0], payload[63:0]}``. Kind 0 is a line start with
   stream ``[1:0]``, frame ``[17:2]``, ``first [18]``, ``last [19]`` and word
-  count in bytes ``[35:20]``. Kind 1 is eight payload bytes, byte 0 in bits
+  count in bytes ``[35:20]`` and ``fill [36]``. Kind 1 is eight payload bytes, byte 0 in bits
   7 to 0 (the last word of a line padded with zeros). Kind 2 closes the frame
   of stream ``[1:0]`` with frame number ``[17:2]``.
 
