@@ -172,11 +172,11 @@ module apb_regs #(
   end
 
   // READ MUX
-  logic [239:0] counter_block;
+  logic [255:0] counter_block;
   logic [31:0]  counter_value;
 
-  assign counter_block = {ppi_status, core_status[127:0], rx_status};
-  assign counter_value = (word_address[3:0] == 4'hF) ? '0 : {16'd0, counter_block[16*word_address[3:0] +: 16]};
+  assign counter_block = {16'd0, ppi_status, core_status[127:0], rx_status};
+  assign counter_value = {16'd0, counter_block[16*word_address[3:0] +: 16]};
 
   always_comb begin
     read_value = '0;

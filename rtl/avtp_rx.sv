@@ -137,31 +137,25 @@ module avtp_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      norm_valid <= 1'b0;
-    end else begin
-      norm_valid <= emit_direct || emit_joined || emit_tail;
-    end
-  end
+  assign norm_valid = emit_direct || emit_joined || emit_tail;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (emit_joined) begin
-      norm_data[63:32] <= pin_data[31:0];
-      norm_data[31:0] <= (hold_position == 2'd1) ? hold_data[31:0] : hold_data[63:32];
-      norm_count <= joined_ends ? pin_count + 4'd4 : 4'd8;
-      norm_last <= joined_ends;
-      norm_user <= pin_user;
+      norm_data[63:32] = pin_data[31:0];
+      norm_data[31:0] = (hold_position == 2'd1) ? hold_data[31:0] : hold_data[63:32];
+      norm_count = joined_ends ? pin_count + 4'd4 : 4'd8;
+      norm_last = joined_ends;
+      norm_user = pin_user;
     end else if (emit_tail) begin
-      norm_data <= {32'd0, hold_data[63:32]};
-      norm_count <= hold_count - 4'd4;
-      norm_last <= 1'b1;
-      norm_user <= hold_user;
+      norm_data = {32'd0, hold_data[63:32]};
+      norm_count = hold_count - 4'd4;
+      norm_last = 1'b1;
+      norm_user = hold_user;
     end else begin
-      norm_data <= hold_data;
-      norm_count <= hold_count;
-      norm_last <= hold_last;
-      norm_user <= hold_user;
+      norm_data = hold_data;
+      norm_count = hold_count;
+      norm_last = hold_last;
+      norm_user = hold_user;
     end
   end
 
@@ -251,7 +245,6 @@ module avtp_rx #(
   logic [8:0]   word_count;
   logic         piece_odd;
   logic [63:0]  piece;
-  logic [63:0]  extra_piece;
   logic         short_frame;
   logic         frame_bad;
 
@@ -262,7 +255,6 @@ module avtp_rx #(
   logic         lose_word;
   logic [127:0] header_word;
   logic [127:0] payload_word;
-  logic [127:0] flush_word;
   logic [8:0]   flush_index;
   logic         flush_wanted;
 
@@ -272,6 +264,8 @@ module avtp_rx #(
   logic         tail_gap;
   logic [1:0]   tail_stream;
   logic [7:0]   tail_sequence;
+  logic         tail_odd;
+  logic         tail_trim;
   logic [127:0] tail_word;
   logic         tail_write_flush;
   logic         tail_lose_flush;
@@ -320,7 +314,6 @@ module avtp_rx #(
   // Payload byte 8m+k sits in lanes 6 and 7 of beat 5+m and lanes 0 to 5 of
   // beat 6+m, so each beat from 6 on completes one 8-byte piece.
   assign piece = {norm_data[47:0], prior_lanes};
-  assign extra_piece = {48'd0, norm_data[63:48]};
   assign piece_odd = beat[0];    // piece beat-6 is odd when beat is odd
   assign payload_word = trim({piece, low_half}, (word_count == words - 9'd1) ? remainder : 4'd0);
 
@@ -341,7 +334,6 @@ module avtp_rx #(
   // Last beat: a partly filled word still waits for its flush
   assign flush_index = (beat == 10'd5) ? 9'd0 : piece_odd ? word_count + 9'd1 : word_count;
   assign flush_wanted = flush_index < words;
-  assign flush_word = (beat == 10'd5 || piece_odd) ? {64'd0, extra_piece} : {extra_piece, piece};
   assign short_frame = (14'({beat, 3'd0}) + 14'(norm_count)) < frame_bytes_needed;
   assign frame_bad = norm_user || short_frame || overflow || lose_word;
 
@@ -452,12 +444,18 @@ module avtp_rx #(
       tail_gap <= gap;
       tail_stream <= stream;
       tail_sequence <= sequence_number;
-      tail_word <= trim(flush_word, (flush_index == words - 9'd1) ? remainder : 4'd0);
+      tail_odd <= beat == 10'd5 || piece_odd;
+      tail_trim <= flush_index == words - 9'd1;
     end else if (tail_lose_flush) begin
       tail_bad <= 1'b1;
     end
   end
 
+  // The flush word comes from the last beat's lanes 6 and 7 and, after an
+  // even piece, from the low half. Neither changes before beat 6 of the next
+  // frame, so the word is not kept apart.
+  assign tail_word = trim(tail_odd ? {64'd0, 48'd0, prior_lanes} : {48'd0, prior_lanes, low_half},
+                          tail_trim ? remainder : 4'd0);
   assign tail_busy = tail_flush || tail_end;
   assign tail_write_flush = tail_flush && !fifo_reset && room_ok;
   assign tail_lose_flush = tail_flush && !fifo_reset && !room_ok;

@@ -77,6 +77,8 @@ module core_ctrl #(
   logic        enable_seen;
   logic        rx_stopped_sync;
   logic        load;
+  logic        load_now;
+  logic        clear_now;
   logic        drain_start;
   logic [2:0]  drain_wait;
   logic        all_idle;
@@ -101,6 +103,9 @@ module core_ctrl #(
   end
 
   // STATE
+  // The shadow load is registered twice, in load_now for the configuration
+  // and in clear_now for the counters, to split three hundred loads.
+  // The synthesis keeps both flops, as it keeps every register.
   assign load = state == STOPPED && enable_sync && !enable_seen;
   assign drain_start = state == RUN && !enable_sync && (rx_stopped_sync || rx_reset) && rx_fifo_empty;
 
@@ -130,6 +135,8 @@ module core_ctrl #(
     if (rst) begin
       state <= STOPPED;
       enable_seen <= 1'b0;
+      load_now <= 1'b0;
+      clear_now <= 1'b0;
       core_run <= 1'b0;
       core_drain <= 1'b0;
       core_stopped <= 1'b1;
@@ -137,9 +144,11 @@ module core_ctrl #(
       derive_step <= '0;
     end else begin
       enable_seen <= enable_sync;
+      load_now <= load;
+      clear_now <= load;
       case (state)
         STOPPED: begin
-          if (load) begin
+          if (load_now) begin
             state <= DERIVE;
             core_stopped <= 1'b0;
             derive_step <= '0;
@@ -179,7 +188,7 @@ module core_ctrl #(
     if (rst) begin
       core_clock_enable <= 1'b1;
     end else begin
-      core_clock_enable <= state != STOPPED || load;
+      core_clock_enable <= state != STOPPED || load || load_now;
     end
   end
 
@@ -196,7 +205,7 @@ module core_ctrl #(
       cfg_line_period <= '0;
       cfg_fill_rgb <= '0;
       cfg_slot_words <= '0;
-    end else if (load) begin
+    end else if (load_now) begin
       cfg_stream_enable <= reg_stream_enable;
       cfg_slice_width <= reg_slice_width;
       cfg_rows <= reg_rows;
@@ -212,7 +221,8 @@ module core_ctrl #(
 
   // DERIVED VALUES
   // groups = slice_width / 3 and slots = min(32, 1024 / slot_words) by
-  // restoring division over eleven cycles before core_run rises.
+  // restoring division over eleven cycles before core_run rises. The
+  // dividers start over in every stopped cycle, so no load reaches them.
   always_ff @(posedge clk) begin
     if (rst) begin
       groups_dividend <= '0;
@@ -221,7 +231,7 @@ module core_ctrl #(
       slots_dividend <= '0;
       slots_quotient <= '0;
       slots_rest <= '0;
-    end else if (load) begin
+    end else if (state == STOPPED) begin
       groups_dividend <= reg_slice_width;
       groups_quotient <= '0;
       groups_rest <= '0;
@@ -269,7 +279,7 @@ module core_ctrl #(
   logic [4:0] irq_event_next;
 
   always_ff @(posedge clk) begin
-    if (rst || load) begin
+    if (rst || clear_now) begin
       count_event <= '0;
       irq_events <= '0;
     end else begin
@@ -284,7 +294,7 @@ module core_ctrl #(
 
   for (genvar c = 0; c < 8; c++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (rst || load) begin
+      if (rst || clear_now) begin
         counters[16*c +: 16] <= '0;
       end else if (count_event[c] && counters[16*c +: 16] != 16'hFFFF) begin
         counters[16*c +: 16] <= counters[16*c +: 16] + 16'd1;

@@ -93,11 +93,20 @@ module rx_fifo #(
 
   // READ SIDE
   assign rd_reset = rd_rst | rd_peer_rst;
-  assign wr_ptr_seen = gray_to_binary(wr_gray_seen);
   assign available = (rd_ptr != wr_ptr_seen);
   assign load = available && !rd_reset && (!rd_valid || rd_ready);
   assign rd_ptr_next = rd_ptr + 1'b1;
   assign rd_empty = !available && !rd_valid;
+
+  // The write pointer is converted from Gray a cycle after the synchronizer,
+  // to keep the conversion off the 850 MHz load path.
+  always_ff @(posedge rd_clk) begin
+    if (rd_reset) begin
+      wr_ptr_seen <= '0;
+    end else begin
+      wr_ptr_seen <= gray_to_binary(wr_gray_seen);
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     if (rd_reset) begin
