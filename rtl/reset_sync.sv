@@ -3,7 +3,6 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,    // port reset, active low
   input  logic scan_mode,
-  output logic rst_n,       // domain reset, active low
   output logic rst          // domain reset, active high
 );
 
@@ -22,7 +21,6 @@ module reset_sync (
     end
   end
 
-  assign rst_n = scan_mode ? rst_n_in : release_stage2;
-  assign rst = ~rst_n;
+  assign rst = scan_mode ? ~rst_n_in : ~release_stage2;
 
 endmodule

@@ -1,30 +1,29 @@
 // Request and acknowledge transfer of a block of status bits and events.
 module status_sync #(
   parameter int WIDTH  = 16,
-  parameter int EVENTS = 1
+  parameter int EVENTS = 1,
+  parameter int EVENT_BITS = (EVENTS > 0) ? EVENTS : 1
 ) (
   // SOURCE SIDE
   input  logic              src_clk,
   input  logic              src_rst,
   input  logic              src_peer_rst,   // destination reset seen on src_clk
   input  logic [WIDTH-1:0]  src_level,
-  input  logic [EVENTS-1:0] src_event,
+  input  logic [EVENT_BITS-1:0] src_event,  // unused when EVENTS is 0
 
   // DESTINATION SIDE
   input  logic              dst_clk,
   input  logic              dst_rst,
   input  logic              dst_peer_rst,   // source reset seen on dst_clk
   output logic [WIDTH-1:0]  dst_level,
-  output logic [EVENTS-1:0] dst_event
+  output logic [EVENT_BITS-1:0] dst_event
 );
 
   logic              src_req;
   logic              src_ack_seen;
   logic              src_reset;
   logic              send;
-  logic [EVENTS-1:0] pending_event;
   logic [WIDTH-1:0]  hold_level;
-  logic [EVENTS-1:0] hold_event;
 
   logic              dst_ack;
   logic              dst_req_seen;
@@ -44,12 +43,8 @@ module status_sync #(
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
       src_req <= 1'b0;
-      pending_event <= '0;
     end else if (send) begin
       src_req <= ~src_req;
-      pending_event <= '0;
-    end else begin
-      pending_event <= pending_event | src_event;
     end
   end
 
@@ -58,7 +53,6 @@ module status_sync #(
   always_ff @(posedge src_clk) begin
     if (send) begin
       hold_level <= src_level;
-      hold_event <= pending_event | src_event;
     end
   end
 
@@ -75,12 +69,8 @@ module status_sync #(
   always_ff @(posedge dst_clk) begin
     if (dst_reset) begin
       dst_ack <= 1'b0;
-      dst_event <= '0;
-    end else begin
-      if (take) begin
-        dst_ack <= ~dst_ack;
-      end
-      dst_event <= take ? hold_event : '0;
+    end else if (take) begin
+      dst_ack <= ~dst_ack;
     end
   end
 
@@ -90,6 +80,38 @@ module status_sync #(
     end else if (take) begin
       dst_level <= hold_level;
     end
+  end
+
+  // EVENTS
+  // An event stays pending at the source until a transfer carries it, and
+  // pulses once at the destination.
+  if (EVENTS > 0) begin : g_events
+    logic [EVENTS-1:0] pending_event;
+    logic [EVENTS-1:0] hold_event;
+
+    always_ff @(posedge src_clk) begin
+      if (src_reset || send) begin
+        pending_event <= '0;
+      end else begin
+        pending_event <= pending_event | src_event;
+      end
+    end
+
+    always_ff @(posedge src_clk) begin
+      if (send) begin
+        hold_event <= pending_event | src_event;
+      end
+    end
+
+    always_ff @(posedge dst_clk) begin
+      if (dst_reset) begin
+        dst_event <= '0;
+      end else begin
+        dst_event <= take ? hold_event : '0;
+      end
+    end
+  end else begin : g_no_events
+    assign dst_event = '0;
   end
 
 endmodule

@@ -54,7 +54,6 @@ module tb_apb;
     .clk       (apb_clk),
     .rst_n_in  (apb_rst_n),
     .scan_mode (1'b0),
-    .rst_n     (),
     .rst       (apb_rst)
   );
 
