@@ -177,7 +177,9 @@ in *avtp_vdec interface*.
 
 Each slot has a state (free, filling, complete, released), a key (stream,
 frame, row, line, slice) and a 16-bit bitmap of committed fragments. A chunk
-is complete when every fragment of it is committed.
+is complete when every fragment of it is committed. A released slot belongs to
+the demultiplexer: it takes part in neither the lookup nor the completion
+check, and only the demultiplexer frees it.
 
 Placement and commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +198,9 @@ The header word is looked up against every slot's key.
 
 So no word of a committed range is ever written again, and a fragment that
 was never committed leaves only words that a later commit of the same range
-writes again.
+writes again. Every effect of a fragment (its bit, a slot it took, the
+pointer it sets at synchronization, the count of rejected fragments) takes
+place at its good end word, so a bad frame changes nothing.
 
 Release pointer and window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,11 +222,14 @@ row. Rows compare through the position ``p = frame x ROWS + row`` taken modulo
      - out of window: counted, never takes a slot
 
 A stream starts unsynchronized at enable. While unsynchronized, only a
-fragment of row 0 is accepted, and it sets the pointer to its frame and row 0.
-Other fragments are counted as out of window. After 16 consecutive fragments
-of a synchronized stream that are late or out of window, the stream returns to
-unsynchronized and its open frame is closed. A camera that restarts its frame
-numbers is therefore decoded again from its next frame start.
+fragment of row 0 is accepted, and its good end word sets the pointer to its
+frame and row 0. Other fragments are counted as out of window. After 16
+consecutive fragments of a synchronized stream that are late or out of window
+(a duplicate or a no-slot fragment ends the run), the stream returns to
+unsynchronized: every filling or complete slot of the stream is freed, an open
+fragment of the stream is killed, and its open frame is closed. Released slots
+stay with the demultiplexer. A camera that restarts its frame numbers is
+therefore decoded again from its next frame start.
 
 Release and eviction
 ~~~~~~~~~~~~~~~~~~~~
@@ -235,14 +242,21 @@ When the pointer's row is due:
 - if not, the row's slots are freed, the row is counted as incomplete and is
   sent as ``SLICE_HEIGHT`` fill lines.
 
-Either way the pointer then moves on by one row, to row 0 of the next frame
-after row ``ROWS - 1``. A due row that had no fragment at all also counts as
+Either way an open fragment of that row is killed (its end word commits
+nothing and it is counted late), and the pointer then moves on by one row, to
+row 0 of the next frame after row ``ROWS - 1``. A due row that had no fragment at all also counts as
 missing, and after two consecutive missing rows the stream returns to
 unsynchronized, which closes its open frame.
+
+The protocol is model-checked in Murphi (``make model``), as *Reassembly
+protocol model* describes, with what the model leaves out.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+- A header looked up while the previous fragment's commit is still in the
+  pipeline sees that commit (a bypass or a stall), so a duplicate never passes
+  as new.
 - A commit and the release decision of the same row in one cycle: the release
   decision sees the slot table before the commit, so the row is incomplete if
   the commit carried its last fragment. The order is not free.
