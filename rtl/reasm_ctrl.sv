@@ -584,7 +584,10 @@ module reasm_ctrl #(
             end else if (open_new) begin
               slot_state[open_slot] <= SLOT_FREE;
             end
-          end else if (end_good && open_verdict != V_ACCEPT) begin
+          end else if (end_good && open_verdict == V_ACCEPT) begin
+            // killed by the release, eviction or loss of sync of its row
+            evt_late <= 1'b1;
+          end else if (end_good) begin
             evt_late <= open_verdict == V_LATE;
             evt_window <= open_verdict == V_WINDOW;
             evt_duplicate <= open_verdict == V_DUPLICATE;
