@@ -1,6 +1,6 @@
 #!/bin/bash
 # Build and run the reassembly test with Verilator.
-set -e
+set -e -o pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/reasm}/reasm
@@ -11,3 +11,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
   "$root/rtl/media_clock.sv" "$root/rtl/row_sched.sv" > "$out/build.log"
 cd "$here"
 timeout 60 stdbuf -oL "$out/obj/Vtb_reasm"
+for case in "$root"/tests/cases/protocol/*.txt; do
+  timeout 20 stdbuf -oL "$out/obj/Vtb_reasm" +case="$case" | grep -E "ERROR|PASS|FAIL|case"
+done

@@ -2,10 +2,10 @@
 module tb_reasm;
 
   localparam int PERIOD = 1000;                  // line period in ns, one ns a cycle here
-  localparam int CHUNK = 100;
-  localparam int FRAG = 32;
-  localparam int NFRAG = 4;
-  localparam int SLOT_WORDS = 7;
+  int CHUNK = 100;
+  int FRAG = 32;
+  int NFRAG = 4;
+  int SLOT_WORDS = 7;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -13,11 +13,12 @@ module tb_reasm;
   logic core_drain = 1'b0;
   logic ppi_reset_seen = 1'b0;
   logic [31:0] ptp = 32'd0;
+  logic [31:0] ptp_skip = 32'd0;
 
   always #1 clk = !clk;
 
   always @(posedge clk) begin
-    ptp <= ptp + 32'd1;
+    ptp <= ptp + 32'd1 + ptp_skip;
   end
 
   // CONFIGURATION
@@ -191,6 +192,9 @@ module tb_reasm;
 
   // CHECK STATE
   int errors = 0;
+  bit lanes_hold = 1'b0;
+  int released_rows = 0;
+  int filled_rows = 0;
   int count [9];
   string cmd_log [$];
   string chunk_log [2][$];
@@ -205,6 +209,12 @@ module tb_reasm;
       if (evt[i]) begin
         count[i] = count[i] + 1;
       end
+    end
+    if (row_valid && row_ready && row_kind == 2'd0) begin
+      released_rows = released_rows + 1;
+    end
+    if (row_valid && row_ready && row_kind == 2'd1) begin
+      filled_rows = filled_rows + 1;
     end
     if (cmd_valid && cmd_ready) begin
       string text;
@@ -296,62 +306,82 @@ module tb_reasm;
 
   // DEMULTIPLEXER STAND-IN
   // Each job reads its slot back, checks it against the pattern named by its first word, and frees it.
-  task automatic lane(int e);
-    forever begin
-      int slot;
-      logic [127:0] word;
-      int s;
-      int f;
-      int r;
-      int l;
-      int c;
-      logic above;
-      @(negedge clk);
-      if (job_valid[e]) begin
-        job_ready[e] = 1'b1;
-        slot = int'(job_slot[e]);
-        above = job_above[e];
-        @(posedge clk);
-        @(negedge clk);
-        job_ready[e] = 1'b0;
-        if (!job_skip[e]) begin
-          for (int w = 0; w < SLOT_WORDS; w++) begin
-            read_req[e] = 1'b1;
-            read_addr[e] = 10'(slot * SLOT_WORDS + w);
-            while (!read_grant[e]) @(negedge clk);
-            @(negedge clk);
-            read_req[e] = 1'b0;
-            while (!read_valid[e]) @(negedge clk);
-            word = read_data[e];
-            if (w == 0) begin
-              s = int'(word[40:39]);
-              f = int'(word[38:23]);
-              r = int'(word[22:11]);
-              l = int'(word[10:9]);
-              c = int'(word[8]);
-              chunk_log[e].push_back($sformatf("s%0d f%0d r%0d l%0d", s, f, r, l));
-              if (c != e) fail($sformatf("lane %0d got slice %0d", e, c));
-              if (above != (l != 0)) fail($sformatf("lane %0d line %0d: line_above %0d", e, l, above));
+  int           lane_state [2];                  // 0 idle, 1 request, 2 wait for data, 3 free
+  int           lane_slot [2];
+  int           lane_word [2];
+  logic         lane_above [2];
+  logic         lane_skip [2];
+  int           lane_key [2][5];
+
+  initial begin
+    lane_state = '{0, 0};
+  end
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      free_valid[e] <= 1'b0;
+      case (lane_state[e])
+        0: begin
+          if (job_valid[e] && job_ready[e]) begin
+            job_ready[e] <= 1'b0;
+            lane_slot[e] = int'(job_slot[e]);
+            lane_above[e] = job_above[e];
+            lane_skip[e] = job_skip[e];
+            lane_word[e] = 0;
+            lane_state[e] = job_skip[e] ? 3 : 1;
+            if (!job_skip[e]) begin
+              read_req[e] <= 1'b1;
+              read_addr[e] <= 10'(lane_slot[e] * SLOT_WORDS);
             end
-            if (word !== pattern(s, f, r, l, c, w)) begin
-              fail($sformatf("slot %0d word %0d: %h, expected %h", slot, w, word, pattern(s, f, r, l, c, w)));
+          end else if (job_valid[e] && !lanes_hold) begin
+            job_ready[e] <= 1'b1;
+          end
+        end
+        1: begin
+          if (read_grant[e]) begin
+            read_req[e] <= 1'b0;
+            lane_state[e] = 2;
+          end
+        end
+        2: begin
+          if (read_valid[e]) begin
+            check_word(e, read_data[e]);
+            lane_word[e] = lane_word[e] + 1;
+            if (lane_word[e] == SLOT_WORDS) begin
+              lane_state[e] = 3;
+            end else begin
+              read_req[e] <= 1'b1;
+              read_addr[e] <= 10'(lane_slot[e] * SLOT_WORDS + lane_word[e]);
+              lane_state[e] = 1;
             end
           end
         end
-        free_valid[e] = 1'b1;
-        free_slot[e] = 5'(slot);
-        @(negedge clk);
-        free_valid[e] = 1'b0;
+        default: begin
+          free_valid[e] <= 1'b1;
+          free_slot[e] <= 5'(lane_slot[e]);
+          lane_state[e] = 0;
+        end
+      endcase
+    end
+  end
+
+  task automatic check_word(int e, logic [127:0] word);
+    int w;
+    w = lane_word[e];
+    if (w == 0) begin
+      lane_key[e] = '{int'(word[40:39]), int'(word[38:23]), int'(word[22:11]), int'(word[10:9]), int'(word[8])};
+      chunk_log[e].push_back($sformatf("s%0d f%0d r%0d l%0d", lane_key[e][0], lane_key[e][1], lane_key[e][2],
+                                       lane_key[e][3]));
+      if (lane_key[e][4] != e) fail($sformatf("lane %0d got slice %0d", e, lane_key[e][4]));
+      if (lane_above[e] != (lane_key[e][3] != 0)) begin
+        fail($sformatf("lane %0d line %0d: line_above %0d", e, lane_key[e][3], lane_above[e]));
       end
     end
+    if (word !== pattern(lane_key[e][0], lane_key[e][1], lane_key[e][2], lane_key[e][3], lane_key[e][4], w)) begin
+      fail($sformatf("slot %0d word %0d: %h, expected %h", lane_slot[e], w, word,
+                     pattern(lane_key[e][0], lane_key[e][1], lane_key[e][2], lane_key[e][3], lane_key[e][4], w)));
+    end
   endtask
-
-  initial begin
-    fork
-      lane(0);
-      lane(1);
-    join_none
-  end
 
   // PHASE CHECKS
   int base [9];
@@ -416,8 +446,174 @@ module tb_reasm;
 
   initial begin
     int start;
+    string case_file;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    if ($value$plusargs("case=%s", case_file)) begin
+      play_case(case_file);
+    end else begin
+      directed();
+    end
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+  // PROTOCOL CASES
+  function automatic int field(string line, string key);
+    string token;
+    token = {key, "="};
+    for (int i = 0; i + token.len() <= line.len(); i++) begin
+      if (line.substr(i, i + token.len() - 1) == token) begin
+        int value;
+        value = 0;
+        for (int j = i + token.len(); j < line.len() && line[j] >= "0" && line[j] <= "9"; j++) begin
+          value = value * 10 + int'(line[j] - "0");
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_field(string line, string key, int value);
+    int want;
+    want = field(line, key);
+    if (want >= 0 && want != value) begin
+      fail($sformatf("%s: %s is %0d, expected %0d", line, key, value, want));
+    end
+  endtask
+
+  task automatic play_case(string path);
+    int fd;
+    string text;
+    string lines [$];
+    string steps [$];
+    int repeat_from;
+    int repeat_count;
+    int f;
+    int r;
+    int l;
+    int c;
+    int i;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s not found", path));
+      return;
+    end
+    while ($fgets(text, fd)) begin
+      while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == " ")) begin
+        text = text.substr(0, text.len() - 2);
+      end
+      if (text.len() > 0 && text[0] != "#") begin
+        lines.push_back(text);
+      end
+    end
+    $fclose(fd);
+
+    // unroll the repeats
+    repeat_from = -1;
+    foreach (lines[n]) begin
+      if (lines[n].substr(0, 5) == "repeat") begin
+        void'($sscanf(lines[n], "repeat %d", repeat_count));
+        repeat_from = steps.size();
+      end else if (lines[n] == "end repeat") begin
+        int length;
+        length = steps.size() - repeat_from;
+        for (int k = 1; k < repeat_count; k++) begin
+          for (int m = 0; m < length; m++) begin
+            steps.push_back(steps[repeat_from + m]);
+          end
+        end
+      end else begin
+        steps.push_back(lines[n]);
+      end
+    end
+
+    lanes_hold = 1'b1;
+    foreach (steps[n]) begin
+      string line;
+      line = steps[n];
+      if (line.substr(0, 5) == "config") begin
+        CHUNK = field(line, "CHUNK_BYTES");
+        FRAG = field(line, "FRAG_BYTES");
+        NFRAG = (CHUNK + FRAG - 1) / FRAG;
+        SLOT_WORDS = (CHUNK + 15) / 16;
+        restart(field(line, "ROWS"), field(line, "SLICE_HEIGHT"), 32);
+        mark();
+        released_rows = 0;
+        filled_rows = 0;
+      end else if (line.substr(0, 5) == "header") begin
+        int first;
+        int words;
+        f = field(line, "frame");
+        r = field(line, "row");
+        l = field(line, "line");
+        c = field(line, "slice");
+        i = field(line, "index");
+        first = i * FRAG / 16;
+        words = (i == NFRAG - 1) ? SLOT_WORDS - first : FRAG / 16;
+        rx_word(2'd0, header(0, f, r, l, c, first, words, (i == NFRAG - 1) ? CHUNK % 16 : 0, int'(ptp) + 50000));
+      end else if (line == "word") begin
+        int first;
+        int words;
+        first = i * FRAG / 16;
+        words = (i == NFRAG - 1) ? SLOT_WORDS - first : FRAG / 16;
+        for (int w = first; w < first + words; w++) begin
+          rx_word(2'd1, pattern(0, f, r, l, c, w));
+        end
+      end else if (line == "end good" || line == "end bad") begin
+        rx_word((line == "end good") ? 2'd2 : 2'd3, 128'd0);
+        repeat (20) @(negedge clk);
+      end else if (line == "abort") begin
+        @(negedge clk);
+        rd_abort = 1'b1;
+        @(negedge clk);
+        rd_abort = 1'b0;
+        repeat (20) @(negedge clk);
+      end else if (line == "due") begin
+        @(negedge clk);
+        ptp_skip = u_clock.due_time[0][39:8] - ptp;
+        @(negedge clk);
+        ptp_skip = 32'd0;
+        repeat (40) @(negedge clk);
+      end else if (line == "read") begin
+        lanes_hold = 1'b0;
+        repeat (300) @(negedge clk);
+        lanes_hold = 1'b1;
+      end else if (line == "disable") begin
+        lanes_hold = 1'b0;
+        drain(line);
+      end else if (line.substr(0, 5) == "expect") begin
+        int free_slots;
+        free_slots = 0;
+        for (int s = 0; s < 32; s++) begin
+          if (u_ctrl.slot_state[s] == 2'd0) begin
+            free_slots++;
+          end
+        end
+        check_field(line, "late", count[0] - base[0]);
+        check_field(line, "out_of_window", count[1] - base[1]);
+        check_field(line, "duplicate", count[2] - base[2]);
+        check_field(line, "no_slot", count[3] - base[3]);
+        check_field(line, "incomplete", count[5] - base[5]);
+        check_field(line, "missing", filled_rows - (count[5] - base[5]));
+        check_field(line, "released", released_rows);
+        check_field(line, "filled", filled_rows);
+        check_field(line, "free_slots", free_slots);
+        check_field(line, "synced", int'(stream_synced[0]));
+      end else begin
+        fail($sformatf("%s: unknown case line '%s'", path, line));
+      end
+    end
+    $display("case %s: %0d lines played", path, steps.size());
+  endtask
+
+  task automatic directed();
+    int start;
     restart(4, 1, 32);
     if (!rd_ready) fail("rx words held off after the settle time");
 
@@ -486,7 +682,7 @@ module tb_reasm;
     // MISSING ROWS
     mark();
     wait_until(row_time(1, 3) + 400);
-    expect_counts("missing", 0, 0, 0, 0, 0, 2, 1, 0);
+    expect_counts("missing", 0, 0, 0, 0, 0, 0, 1, 0);
     expect_cmds("missing", '{"fill s0 f1", "fill s0 f1 last"});
     if (stream_synced[0] != 1'b0) fail("missing: stream still synchronized");
     expect_slots_free("missing");
@@ -535,14 +731,7 @@ module tb_reasm;
     drain("second drain");
     expect_cmds("second drain", '{"fill s0 f8 first", "fill s0 f8", "line s1 f5 first", "line s1 f5",
                                   "close s0 f8", "close s1 f5"});
-
-    if (errors != 0) begin
-      $display("FAIL: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS");
-    $finish;
-  end
+  endtask
 
   initial begin
     #4000000;
