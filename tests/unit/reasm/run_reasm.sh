@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/reasm}/reasm
 mkdir -p "$out"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reasm -Mdir "$out/obj" \
+verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reasm -Mdir "$out/obj" \
   "$here/tb_reasm.sv" "$here/fakeram_256x128.sv" \
   "$root/rtl/reasm_ctrl.sv" "$root/rtl/reasm_buffer.sv" "$root/rtl/sram_256x128.sv" \
   "$root/rtl/media_clock.sv" "$root/rtl/row_sched.sv" > "$out/build.log"
