@@ -23,7 +23,7 @@ endef
 # Equivalence job: scan_en low puts every scan flop on its data input; with four clocks the glitch and
 # crossing rule is off, since the crossings are judged by sign-off.
 define equivalence_job
-	printf '%s\n' \
+	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['reference/ref.v', 'reference/ref.v.boxes']" \
 	  "  - ['layout/netlist.v', 'reference/ref.v.boxes']" \
