@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl flow/stage.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc) constraints/scan_chains.tcl
 export THREADS STAGE_DIR REPORT_DIR
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place gate equivalence early check_floorplan ci ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place gate equivalence early check_floorplan picture ci ci-flow clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -34,7 +34,8 @@ define stamp
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(SETTINGS) $(CONSTRAINTS)
+FUNC_CONSTRAINTS := constraints/avtp_vdec.func.sdc constraints/avtp_vdec.ports.sdc constraints/avtp_vdec.crossings.sdc
+SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_SOURCES))
 
@@ -99,6 +100,10 @@ early: $(STAGE_DIR)/placed.odb
 check_floorplan: $(STAGE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/placed.def --netlist $(SYNTH_DIR)/netlist.v \
 	  --wrappers $(SYNTH_DIR)/wrappers.tsv
+
+picture: $(STAGE_DIR)/placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STAGE_DIR)/placed.def PICTURE_PNG=$(REPORT_DIR)/placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench

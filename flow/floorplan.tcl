@@ -69,10 +69,10 @@ set bank_west [expr {$core_left + $bank_west_offset}]
 set bank_east [expr {$bank_west + $bank_width + $bank_channel}]
 set north_row [expr {$core_top - $bank_height}]
 lassign $banks ra0 ra1 ra2 ra3
-place_macro -macro_name $ra0 -location [list $bank_west $north_row] -orientation R180
-place_macro -macro_name $ra1 -location [list $bank_east $north_row] -orientation MX
-place_macro -macro_name $ra2 -location [list $bank_west $core_bottom] -orientation MY
-place_macro -macro_name $ra3 -location [list $bank_east $core_bottom] -orientation R0
+place_in_core $ra0 $bank_west $north_row R180
+place_in_core $ra1 $bank_east $north_row MX
+place_in_core $ra2 $bank_west $core_bottom MY
+place_in_core $ra3 $bank_east $core_bottom R0
 
 set stitch_width [master_size $stitch width]
 set stitch_height [master_size $stitch height]
@@ -80,12 +80,12 @@ set pair_middle [expr {($bank_east + $bank_width + $core_right - $stitch_width) 
 set pair_west [expr {$pair_middle - $line_buffer_channel / 2 - $line_width}]
 set pair_east [expr {$pair_middle + $line_buffer_channel / 2}]
 lassign $line_buffers lb0a lb0b lb1a lb1b
-place_macro -macro_name $lb0a -location [list $pair_west [expr {$core_top - $line_height}]] -orientation R180
-place_macro -macro_name $lb0b -location [list $pair_east [expr {$core_top - $line_height}]] -orientation MX
-place_macro -macro_name $lb1a -location [list $pair_west $core_bottom] -orientation MY
-place_macro -macro_name $lb1b -location [list $pair_east $core_bottom] -orientation R0
+place_in_core $lb0a $pair_west [expr {$core_top - $line_height}] R180
+place_in_core $lb0b $pair_east [expr {$core_top - $line_height}] MX
+place_in_core $lb1a $pair_west $core_bottom MY
+place_in_core $lb1b $pair_east $core_bottom R0
 
-place_macro -macro_name $stitch -location [list [expr {$core_right - $stitch_width}] [expr {$core_top - $stitch_height}]] -orientation MX
+place_in_core $stitch [expr {$core_right - $stitch_width}] [expr {$core_top - $stitch_height}] MX
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

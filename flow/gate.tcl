@@ -27,9 +27,20 @@ foreach line [split $setup_text "\n"] {
 set crossing_file [open constraints/avtp_vdec.crossings.sdc]
 regexp {set clock_crossings \{([^\}]*)\}} [read $crossing_file] -> clock_crossings
 close $crossing_file
+# And a pair of clocks without a bound must share no path, which would else be timed as synchronous.
+set bounded {}
 foreach {from to} $clock_crossings {
+  lappend bounded "$from $to"
   set found [llength [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max]]
   if {!$found} { lappend failures "exception: the crossing bound from $from to $to covers no path" }
+}
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {$from eq $to || "[get_name $from] [get_name $to]" in $bounded} continue
+    if {[llength [find_timing_paths -from $from -to $to -path_delay max]]} {
+      lappend failures "timing: paths from [get_name $from] to [get_name $to] have no crossing bound"
+    }
+  }
 }
 
 # MACROS

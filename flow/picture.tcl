@@ -4,4 +4,5 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} { set area [list -area $::env(PICTURE_AREA)] }
-save_image -width 1200 {*}$area $::env(PICTURE_PNG)
+# Supply straps hide the cells, so the picture leaves them out.
+save_image -width 1200 {*}$area -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -99,7 +99,8 @@ foreach {clock first last} $scan_chains {
   set groups [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
   set chain $first
   foreach group $groups {
-    if {[llength $group] > $scan_max_chain} { error "scan_stitch: chain $chain on $clock has [llength $group] flops, over $scan_max_chain" }
+    # A long chain is stitched all the same, so that the layout goes on; the floorplan check fails on it.
+    if {[llength $group] > $scan_max_chain} { puts "scan_stitch: WARNING chain $chain on $clock has [llength $group] flops, over $scan_max_chain" }
     set order [serpentine $group]
 
     # A chain never ends on a synchronizer flop, whose output would then drive a port.

@@ -61,9 +61,9 @@ set pin_min_distance 0.192
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.4}
-set m7_strap {width 0.544 spacing 0.128 pitch 21.6 offset 4.8}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 2.4}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 4.8}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.0}
 # The cut pitch keeps V6 cuts between M6 and M7 straps 45 nm apart.
 set m6_m7_cut_pitch {0.08 0.08}

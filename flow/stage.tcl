@@ -34,6 +34,25 @@ proc master_size {name side} {
   return [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Places a macro; where snapping its pins to the tracks pushes it past the core's top or right edge, it steps
+# back by one M4 pitch at a time.
+proc place_in_core {name x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  for {set step 0} {$step < 8} {incr step} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set box [[$block findInst $name] getBBox]
+    set over_x [expr {[$box xMax] > [$core xMax]}]
+    set over_y [expr {[$box yMax] > [$core yMax]}]
+    if {!$over_x && !$over_y} { return }
+    [$block findInst $name] setPlacementStatus PLACED
+    if {$over_x} { set x [expr {$x - 0.048}] }
+    if {$over_y} { set y [expr {$y - 0.048}] }
+  }
+  error "place_in_core: $name stays outside the core"
+}
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

@@ -2,7 +2,6 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 import argparse
 import fnmatch
-import math
 import re
 import subprocess
 import sys
@@ -12,7 +11,6 @@ from collections import defaultdict
 NORTH_FLIPS = {"S", "FS"}           # R180, MX
 SOUTH_UPRIGHT = {"N", "FN"}         # R0, MY
 PINS_EAST = {"S", "FN"}             # R180, MY: the left pin edge of R0 turns east
-BUFFERS = re.compile(r"^(BUF|HB|INV)")
 
 
 def read_settings():
@@ -151,10 +149,8 @@ def pin_height(entry, masters, pin):
 
 def check_floorplan(layout, settings, masters, netlist_area, out):
     die = layout["die"]
-    core_left = min(row[0] for row in layout["rows"])
-    core_right = max(row[2] for row in layout["rows"])
-    core_bottom = min(row[1] for row in layout["rows"])
-    core_top = max(row[1] for row in layout["rows"]) + masters_row_height(layout)
+    margin = float(settings["core_margin"])
+    core_left, core_bottom, core_right, core_top = die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin
     width, height = core_right - core_left, core_top - core_bottom
     macros = {name: entry for name, entry in layout["components"].items()
               if masters[entry["master"]]["class"] == "BLOCK"}
@@ -169,7 +165,10 @@ def check_floorplan(layout, settings, masters, netlist_area, out):
     out.note(f"core {width:.2f} x {height:.2f} um, aspect {width / height:.2f}, "
              f"utilization at synthesis {at_synthesis:.3f} (target {target})")
     out.check(abs(target - 0.54) < 1e-9, f"utilization setting {target} is not the planned 0.54")
-    if bound_by_size:
+    if settings["core_outline"].strip():
+        out.check(abs(at_synthesis - target) <= 0.04,
+                  f"utilization at synthesis {at_synthesis:.3f} has left the frozen outline's {target} by over 0.04")
+    elif bound_by_size:
         out.check(at_synthesis <= target + 0.005,
                   f"utilization at synthesis {at_synthesis:.3f} above {target} on a core held at its least size")
         out.note("the core is held at its least size for the macros, below the target utilization")
@@ -286,22 +285,15 @@ def check_floorplan(layout, settings, masters, netlist_area, out):
               "a pin above the top routing layer")
 
 
-def masters_row_height(layout):
-    rows = sorted({row[1] for row in layout["rows"]})
-    return min(b - a for a, b in zip(rows, rows[1:])) if len(rows) > 1 else 0.27
-
-
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def proportional_split(counts, total):
-    """Chains per domain: at least one each and enough for the length limit, the rest by largest remainder."""
-    flops = sum(counts.values())
-    shares = {clock: total * count / flops for clock, count in counts.items()}
-    split = {clock: max(1, math.floor(share)) for clock, share in shares.items()}
+def balanced_split(counts, total):
+    """Chains per domain by flop count: one each, then each further chain to the domain whose chains are longest."""
+    split = {clock: 1 for clock in counts}
     while sum(split.values()) < total:
-        clock = max(shares, key=lambda name: (shares[name] - split[name], name))
+        clock = max(counts, key=lambda name: (counts[name] / split[name], name))
         split[clock] += 1
     return split
 
@@ -321,6 +313,10 @@ def check_chains(layout, settings, masters, wrappers, out):
             elif masters[components[instance]["master"]]["pins"].get(pin, {}).get("direction") == "INPUT":
                 yield instance, pin
 
+    def single_input(master):
+        pins = masters[master]["pins"]
+        return [name for name, pin in pins.items() if pin["direction"] == "INPUT"] == ["A"] and "Y" in pins
+
     def through_buffers(net, wanted):
         """The loads of a net that are pin wanted of a flop or ports, looking through buffers and inverters."""
         found, queue, seen = [], [net], set()
@@ -332,7 +328,7 @@ def check_chains(layout, settings, masters, wrappers, out):
             for instance, pin in loads(current):
                 if instance == "PIN":
                     found.append(("PIN", pin))
-                elif BUFFERS.match(components[instance]["master"]) and pin == "A":
+                elif single_input(components[instance]["master"]) and pin == "A":
                     output = net_of.get((instance, "Y"))
                     if output:
                         queue.append(output)
@@ -388,7 +384,7 @@ def check_chains(layout, settings, masters, wrappers, out):
                 out.check(ports == [f"scan_out[{chain}]"] and not flops,
                           f"chain {chain}: ends at {ports} after {len(order)} flops")
                 break
-            if not out.check(len(flops) == 1, f"chain {chain}: {len(flops)} scan inputs after {len(order)} flops"):
+            if not out.check(len(flops) == 1, f"chain {chain}: {len(flops)} scan inputs after {len(order)} flops, at {order[-1] if order else port_net}"):
                 break
             flop = flops[0][0]
             if not out.check(flop not in on_chain, f"chain {chain}: {flop} already on chain {on_chain.get(flop)}"):
@@ -407,7 +403,7 @@ def check_chains(layout, settings, masters, wrappers, out):
         out.note(f"chain {chain:2d} {planned[chain]:8s} {len(order):4d} flops")
     missing = scan_flops - set(on_chain)
     out.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
-    expected = proportional_split(domain_counts, chain_count)
+    expected = balanced_split(domain_counts, chain_count)
     actual = defaultdict(int)
     for clock in planned.values():
         actual[clock] += 1
