@@ -1,0 +1,346 @@
+Physical design
+===============
+
+``avtp_vdec`` is laid out flat in ASAP7 with its nine SRAM macros placed by
+hand from the data flow, which runs west to east: the listener and the rx FIFO
+take the AXI4-Stream at the west edge, the reassembly banks sit in the
+west-middle, the demultiplexer and the two slice engines fill the middle, and
+the stitch memory, colour conversion and packetizer end at the east edge with
+the PPI. The flow is a make target for each stage (``make place``), and its
+scripts live in ``flow/``, its settings in ``flow/settings.tcl`` and the
+constraints in ``constraints/``. ``tools/README.rst`` says which tool runs each
+step.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - what it does
+   * - ``synth``
+     - ``synth/netlist.v``
+     - SS netlist in RVT and LVT, and the table of wrapper instances
+   * - ``floorplan``
+     - ``floorplan``
+     - core from the cell area, macros, rows and taps, blockages, pins
+   * - ``pdn``
+     - ``pdn``
+     - M1/M2 rails, M5, M6 and M7 straps, M5 straps over the macros
+   * - ``scan_swap``
+     - ``scan_swap``
+     - every ``DFFHQN`` becomes the ``SDFH`` of its drive, SE on ``scan_en``
+   * - ``global_place``
+     - ``global_place``
+     - a first placement by wire length, for the stitch
+   * - ``scan_stitch``
+     - ``scan_stitch``
+     - 24 chains by location, and the ``scan_en`` buffer tree
+   * - ``place``
+     - ``placed``
+     - port buffers, timing-driven placement, ``repair_design``, legalization
+
+Every stage writes its database as ``.odb`` for the next stage and as DEF for
+the sign-off and the pictures, under ``build/flow/stages``. A stage runs again
+only when the content of one of its inputs changes: each has a stamp file with
+the SHA-256 of its scripts, settings, constraints and the database before it,
+which is rewritten only when a hash differs. The clock tree, routing and GDS
+stages will follow ``place`` in the same pattern.
+
+``make ci-flow`` runs the stages and then the CI gate:
+
+- ``make gate`` reads the placed design with each mode's SDC and fails on a
+  name that matches nothing, an unconstrained endpoint, an unclocked register,
+  a crossing bound that covers no path or a clock pair with paths and no bound,
+  an illegal macro (not fixed, turned, outside the core, off the grid,
+  overlapping) or placement, and a supply pin off its net or a broken grid.
+- ``make equivalence`` proves the placed netlist equal to the RTL, with
+  ``scan_en`` held low and the scan outputs taken off both sides.
+- ``make early`` runs the sign-off's early checks on the placed DEF.
+- ``make check_floorplan`` holds the placed DEF and the settings to the targets
+  below (``scripts/check_floorplan.py``).
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized at the floorplan stage from the synthesized netlist, at 54%
+of cells and macros over the core and a width 1.15 times the height. At the
+first synthesis of the full RTL the figures were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis
+     - 81,140 cells, 11,923 um2
+   * - macros (5 x 16.72 x 84, 4 x 16.72 x 42 um)
+     - 9,831 um2
+   * - core area at 54%
+     - (11,923 + 9,831) / 0.54 = 40,285 um2
+   * - core height, sqrt(40,285 / 1.15), up to a pair of rows (0.54 um)
+     - 187.38 um
+   * - core width, 40,285 / 187.16, up to 2.16 um
+     - 216.00 um
+   * - die, with 2.16 um (eight rows) on each side
+     - 220.32 x 191.70 um
+   * - utilization at synthesis, and after placement
+     - 53.7%, 58.1%
+
+The width follows from the row of macros along the data flow: 30 um of
+listener logic, the bank block (2 x 16.72 + 24 um), 14 um or more of rows, the
+line-buffer pair (2 x 16.72 + 20 um), 14 um or more of rows and the stitch
+memory. That is at least 190.08 um (``core_min_width``). The height must hold
+two bank rows of 84 um with room between them for the clock pins and the
+routes into the bank channel, at least 178.2 um (``core_min_height``). An
+aspect of 1.15 meets both at 54% and stays within 1.3:1. Where a smaller
+netlist would give less, the least sizes hold and the utilization falls below
+54%. Once the RTL is frozen, ``core_outline`` fixes the outline and the
+floorplan check allows the utilization to move by 4 points around it.
+
+Macros
+~~~~~~
+
+Every macro has its pins on the left edge in M4 and its clock pin at the top in
+R0. Only R0, MY, MX and R180 are used, so the pins stay on a vertical edge. The
+north-row macros are flipped about the x axis (MX, or R180 where the pins must
+face east), so that every clock pin faces the middle of the die, where the
+clock root enters. Macros are found by their master: the four 256x128 macros
+under ``reasm`` are the banks, in name order RA0 to RA3, the fifth is the
+stitch memory, and the 256x64 macros in name order are engine 0's pair and
+then engine 1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower left (um)
+     - orientation
+     - pins face
+   * - RA0, ``u_reasm_buffer.g_bank[0]``
+     - 32.16, 105.53
+     - R180
+     - east, the bank channel
+   * - RA1, ``u_reasm_buffer.g_bank[1]``
+     - 72.88, 105.53
+     - MX
+     - west, the bank channel
+   * - RA2, ``u_reasm_buffer.g_bank[2]``
+     - 32.16, 2.16
+     - MY
+     - east, the bank channel
+   * - RA3, ``u_reasm_buffer.g_bank[3]``
+     - 72.88, 2.16
+     - R0
+     - west, the bank channel
+   * - engine 0 line buffer, bank 0
+     - 118.80, 147.53
+     - R180
+     - east, its partner
+   * - engine 0 line buffer, bank 1
+     - 155.52, 147.53
+     - MX
+     - west, its partner
+   * - engine 1 line buffer, bank 0
+     - 118.80, 2.16
+     - MY
+     - east, its partner
+   * - engine 1 line buffer, bank 1
+     - 155.52, 2.16
+     - R0
+     - west, its partner
+   * - stitch memory, ``u_line_stitch``
+     - 201.44, 105.53
+     - MX
+     - west, the stitch logic
+
+- The banks stand 30 um from the west core edge, which leaves the listener and
+  the rx FIFO a strip of rows between them and the AXI pins. The 24 um bank
+  channel between the two columns holds the bank write and read registers,
+  which face 2 x 267 pins.
+- The north and south rows lie flush with the core edges, because rows
+  shorter than 14 um beside a macro get no tap. The north row is lowered by up
+  to one M4 pitch where snapping the pins to the M4 tracks would push it past
+  the core.
+- Engine 0's line buffers are on the north edge and engine 1's mirror them on
+  the south edge. Each pair is centred between the bank block and the stitch
+  memory, with 20 um between its two macros for the engine's read registers.
+- The stitch memory sits in the north-east corner with its pins facing the
+  stitch logic to the west and south.
+
+Keep-outs
+~~~~~~~~~
+
+Every macro has a 1.08 um halo free of rows (``tapcell -halo_width_x/y``), and
+the floorplan check finds no standard cell inside it. Soft placement blockages
+keep global placement out of six places where routes into macro pins gather:
+the gap between the north and south bank of each column, the two mouths of the
+bank channel into that gap (6 um deep), and the inner end of each line-buffer
+channel (6 um deep). Legalization and repair may still put cells there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - west
+     - M4
+     - ``rx_axis_*`` (76, ``rx_axis_tdata`` in bit order) and ``rx_clk``
+   * - east, below the stitch memory
+     - M4
+     - ``ppi_tx_*`` (81, ``ppi_tx_data_hs`` in bit order) and ``ppi_clk``
+   * - south, west part
+     - M5
+     - APB (88 ports), ``apb_clk``, ``apb_rst_n``, ``irq``, ``rx_rst_n``
+   * - south, middle
+     - M5
+     - ``core_clk`` at the middle of the edge, ``core_rst_n``,
+       ``ptp_time_ns`` (32), ``scan_en``, ``scan_mode``
+   * - south, by the domain of each chain
+     - M5
+     - ``scan_in``, ``scan_out`` (48): rx and APB chains west of the middle,
+       core chains east of it, ppi chains further east
+   * - south, east end
+     - M5
+     - ``ppi_rst_n``
+
+``rx_clk`` and ``ppi_clk`` enter at the west and east edges beside their
+interfaces, because the rx and ppi logic sits there. The other three resets and
+``apb_clk`` enter on the south edge with the APB. The south edge holds 177 pins
+over 220 um, the west 76 and the east 82 below the stitch memory, all at
+0.192 um or more.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, VDD and VSS
+     - 0.12
+     - 5.4
+   * - M5 over each SRAM
+     - straps that cross its M4 supply pins
+     - 0.12
+     - 4.32
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps and the block's supply pins
+     - 0.544
+     - 10.8
+
+The M6 to M7 vias are cut at a pitch of 0.08 um so that the V6 cuts keep their
+45 nm spacing. Only M7 reaches the die edge, so the supply pins are the M7
+straps alone, and nothing of the grid lies above M7.
+
+The limit is a static drop of 3% of the supply on each rail. We sized the
+straps on the placed stub with a uniform toggle rate: at a 10.8 um pitch on
+M5 and M6 and 21.6 um on M7 the drop was 3.5%, and at the pitches above it
+was 0.8%. On the placed full design with every net at 0.2 toggles a cycle
+(60 mW at TT), the drop is at most 0.35% away from the two engine clock gates.
+Beside those two gates it reaches 13.8%, because each drives all its engine's
+flops until the clock tree is built. The figure for sign-off is the drop after
+the tree with the workload's activity and the macros at 2.5 and 1.5 mW.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx1..3`` becomes the ``SDFHx1..3`` of the
+same threshold under the same name. Both store the complement of D and show D
+on QN in functional mode, so the function does not change. ``DFFHQx4``, which
+has no scan twin, is barred in synthesis. The flops with an asynchronous reset
+are those of ``reset_sync``, which have no scan twin and stay off the chains.
+Clock gates take ``scan_en`` as their test enable in the RTL.
+
+After the first global placement the stitch script finds the clock of every
+scan flop by tracing its clock pin back through buffers and clock gates to a
+port, and splits the 24 chains between the domains so that the longest chain
+is as short as it can be: each domain gets one chain, and each further chain
+goes to the domain whose chains are then the longest. The table of chains is
+``constraints/scan_chains.tcl``, which the shift SDC reads too, and the floorplan
+check recomputes the split from the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - scan flops
+     - chains
+     - flops a chain
+   * - ``core_clk``
+     - 16,240
+     - 0 to 18
+     - 854 or 855
+   * - ``rx_clk``
+     - 2,019
+     - 19 to 21
+     - 673
+   * - ``ppi_clk``
+     - 662
+     - 22
+     - 662
+   * - ``apb_clk``
+     - 700
+     - 23
+     - 700
+
+Within a domain the flops are cut into groups of equal count by halving the
+longer side of their bounding box in turn, and the groups are numbered west to
+east. Each group is ordered in columns, up the first and down the next, so that
+a chain starts and ends near the south edge where its ports are. A chain never
+ends on a ``sync_cell`` flop: the last such flop is moved ahead of a plain one.
+``SDFH`` has only QN, so every hop inverts, and the tester must expect it.
+
+``scan_en`` reaches every SE pin and clock-gate test enable through a buffer
+tree: the sinks are split by location into clusters of at most 24, each with a
+``BUFx4`` at its centre, and the buffers are clustered again until one buffer
+is left at the port.
+
+At the first synthesis the design has 19,621 scan flops, more than the
+24 x 800 = 19,200 that the chains may hold, and the core chains are 855 flops
+long. The floorplan check fails on that until the flop count comes down (by
+about 1,040 core flops, or 420 rx flops and 240 core flops) or the chain count
+goes up.
+
+Constraints
+-----------
+
+The functional SDC and the shift SDC share the port environment and budgets
+(``avtp_vdec.ports.sdc``) and the crossing bounds (``avtp_vdec.crossings.sdc``).
+
+- Port budgets count from the mean clock arrival through
+  ``at_mean_arrival``, which gives the clock alone before the tree.
+- Every asynchronous pair of clocks with paths between them has a
+  ``set_max_delay -ignore_clock_latency`` of the smaller period and no hold
+  check. rx and ppi share no path and have no bound; the CI gate fails if that
+  changes.
+- Each reset port is bounded by its domain's period into its
+  ``reset_sync``, with no hold check.
+- In functional mode the scan inputs are held at 0 and the scan outputs are
+  bounded by the shift period, since nothing samples them.
+- In shift mode every clock is the 10 ns shift clock and the scan ports get
+  3 ns (30% of the shift period) on each side of the block, on the clock of
+  their chain, which leaves the tester and the pads the rest.
+- Cells and nets have 5% early and late derates, the SRAM arcs 10%, because
+  their views are typical only.
