@@ -11,6 +11,8 @@ proc load_stage {name} {
   read_db $::stage_dir/$name.odb
   read_sdc $::sdc_func
   source $::platform_dir/setRC.tcl
+  # The platform prices clock wires at 51 ohm/um; the tree runs on M5 and up, which has 19.
+  set_wire_rc -clock -layer M5
 }
 
 # QUERIES
