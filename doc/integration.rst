@@ -89,7 +89,7 @@ is typical-only, so every figure that rests on it is an estimate.
 Test
 ----
 
-Scan has 24 chains of at most 800 flops, each inside one clock domain. In
+Scan has 32 chains of at most 800 flops, each inside one clock domain. In
 shift mode every clock port carries a 100 MHz clock, with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` also bypasses the reset synchronizers, so
 the tester drives each reset directly.

@@ -127,7 +127,7 @@ Ports
      - scan shift enable and test mode; 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 32
      - shift clocks
      - south
      - scan chains; ``scan_out`` is 0 until the chains are stitched

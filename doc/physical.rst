@@ -37,7 +37,7 @@ Flow
      - a first placement by wire length, for the stitch
    * - ``scan_stitch``
      - ``scan_stitch``
-     - 24 chains by location, and the ``scan_en`` buffer tree
+     - 32 chains by location, and the ``scan_en`` buffer tree
    * - ``place``
      - ``placed``
      - port buffers, timing-driven placement, ``repair_design``, legalization
@@ -207,7 +207,7 @@ Pins
        ``ptp_time_ns`` (32), ``scan_en``, ``scan_mode``
    * - south, by the domain of each chain
      - M5
-     - ``scan_in``, ``scan_out`` (48): rx and APB chains west of the middle,
+     - ``scan_in``, ``scan_out`` (64): rx and APB chains west of the middle,
        core chains east of it, ppi chains further east
    * - south, east end
      - M5
@@ -275,9 +275,7 @@ Clock gates take ``scan_en`` as their test enable in the RTL.
 
 After the first global placement the stitch script finds the clock of every
 scan flop by tracing its clock pin back through buffers and clock gates to a
-port, and splits the 24 chains between the domains so that the longest chain
-is as short as it can be: each domain gets one chain, and each further chain
-goes to the domain whose chains are then the longest. The table of chains is
+port, and checks it against the split into 32 chains that the table gives. The table of chains is
 ``constraints/scan_chains.tcl``, which the shift SDC reads too, and the floorplan
 check recomputes the split from the placed design.
 
@@ -290,20 +288,20 @@ check recomputes the split from the placed design.
      - flops a chain
    * - ``core_clk``
      - 16,240
-     - 0 to 18
-     - 854 or 855
+     - 0 to 23
+     - 676 or 677
    * - ``rx_clk``
      - 2,019
-     - 19 to 21
-     - 673
+     - 24 to 27
+     - 504 or 505
    * - ``ppi_clk``
      - 662
-     - 22
-     - 662
+     - 28 and 29
+     - 331
    * - ``apb_clk``
      - 700
-     - 23
-     - 700
+     - 30 and 31
+     - 350
 
 Within a domain the flops are cut into groups of equal count by halving the
 longer side of their bounding box in turn, and the groups are numbered west to
@@ -318,10 +316,10 @@ tree: the sinks are split by location into clusters of at most 24, each with a
 is left at the port.
 
 At the first synthesis the design has 19,621 scan flops, more than the
-24 x 800 = 19,200 that the chains may hold, and the core chains are 855 flops
-long. The floorplan check fails on that until the flop count comes down (by
-about 1,040 core flops, or 420 rx flops and 240 core flops) or the chain count
-goes up.
+24 x 800 = 19,200 that the planned 24 chains could hold. The chain count is
+set at the first synthesis, so we raised it to 32 (25,600 flops), which
+leaves every chain under 700 flops with room for the flops that repair and
+later RTL changes add.
 
 Constraints
 -----------

@@ -669,7 +669,7 @@ Scan and test
 -------------
 
 Flops are replaced by scan flops after the floorplan and stitched by location
-after global placement into 24 chains of at most 800 flops, each within one
+after global placement into 32 chains of at most 800 flops, each within one
 clock domain. Clock gates take ``scan_en`` as their test enable. No chain ends
 on a synchronizer's first stage, and the reset synchronizers stay off the
 chains. The scan ports stand in the RTL with ``scan_out`` tied low.

@@ -1,7 +1,7 @@
 // Top level of the AVTP listener, slice decoder and CSI-2 PPI bridge.
 module avtp_vdec #(
   parameter int ENGINES = 2,
-  parameter int SCAN_CHAINS = 24
+  parameter int SCAN_CHAINS = 32
 ) (
   // CLOCKS AND RESETS
   input  logic                   core_clk,
