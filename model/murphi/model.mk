@@ -1,16 +1,25 @@
 # MURPHI MODELS
 MODEL_DIR    := build/model
-MODEL_SRC    := model/murphi/reasm_protocol.m
+PROTOCOL_SRC := model/murphi/reasm_protocol.m
+PIPELINE_SRC := model/murphi/reasm_pipeline.m
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 
-# name, sed expression applied to the model
+# name, model, sed expression applied to the model
 MODEL_RUNS := \
-  clean:s/^// \
-  core_reset:s/CORE_RESET:\ false/CORE_RESET:\ true/
+  clean:$(PROTOCOL_SRC):s/^// \
+  core_reset:$(PROTOCOL_SRC):s/CORE_RESET:\ false/CORE_RESET:\ true/ \
+  pipeline_clean:$(PIPELINE_SRC):s/^// \
+  pipeline_core_reset:$(PIPELINE_SRC):s/CORE_RESET:\ false/CORE_RESET:\ true/
 
-MODEL_FAULTS := FIX_KILL FIX_UNSYNC_FREE FIX_RELEASED_STATE FIX_SYNC_AT_END
+# model, fix
+MODEL_FAULTS := \
+  $(PROTOCOL_SRC):FIX_KILL \
+  $(PROTOCOL_SRC):FIX_UNSYNC_FREE \
+  $(PROTOCOL_SRC):FIX_RELEASED_STATE \
+  $(PROTOCOL_SRC):FIX_SYNC_AT_END \
+  $(PIPELINE_SRC):FIX_KILL_COUNT
 
 .PHONY: model model-faults
 
@@ -20,8 +29,8 @@ model:
 	@command -v rumur >/dev/null || { echo "rumur missing (apt-get install rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	@set -e; for run in $(MODEL_RUNS); do \
-	  name=$${run%%:*}; edit=$${run#*:}; \
-	  sed "$$edit" $(MODEL_SRC) > $(MODEL_DIR)/$$name.m; \
+	  name=$${run%%:*}; rest=$${run#*:}; src=$${rest%%:*}; edit=$${rest#*:}; \
+	  sed "$$edit" $$src > $(MODEL_DIR)/$$name.m; \
 	  rumur --threads $(MODEL_THREADS) $(MODEL_DIR)/$$name.m -o $(MODEL_DIR)/$$name.c; \
 	  cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
 	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name --color=never > $(MODEL_DIR)/$$name.log 2>&1 || true; \
@@ -35,9 +44,10 @@ model:
 # Each fix is switched off in turn and must give its counterexample.
 model-faults:
 	@mkdir -p $(MODEL_DIR)
-	@set -e; for fix in $(MODEL_FAULTS); do \
-	  name=without_$$fix; \
-	  sed "s/$$fix: true/$$fix: false/" $(MODEL_SRC) > $(MODEL_DIR)/$$name.m; \
+	@set -e; for fault in $(MODEL_FAULTS); do \
+	  src=$${fault%%:*}; fix=$${fault#*:}; name=without_$$fix; \
+	  grep -q "$$fix: true" $$src || { echo "model $$name: FAIL, $$fix not found in $$src"; exit 1; }; \
+	  sed "s/$$fix: true/$$fix: false/" $$src > $(MODEL_DIR)/$$name.m; \
 	  rumur --threads $(MODEL_THREADS) --counterexample-trace full $(MODEL_DIR)/$$name.m -o $(MODEL_DIR)/$$name.c; \
 	  cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
 	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name --color=never > $(MODEL_DIR)/$$name.log 2>&1 || true; \
