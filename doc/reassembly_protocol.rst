@@ -148,3 +148,139 @@ Not modelled
   released row before the second row after it starts, because the window admits
   the two rows after a released row while that row still holds its slots.
 * Malformed fragments, the presentation time and the media-clock loop.
+
+Pipeline model
+==============
+
+The second model (``model/murphi/reasm_pipeline.m``) follows ``reasm_ctrl``
+cycle by cycle. One rule firing is one ``core_clk`` edge, and every register is
+computed from the state before the edge, with later assignments winning as in
+the RTL. We modelled ``rtl/reasm_ctrl.sv`` as of commit a310185 (blob
+4b91e35).
+
+The controller is one state machine that runs one operation at a time, so its
+three pipelines never overlap:
+
+=============== ================================= ==========================================
+operation       states                            work
+=============== ================================= ==========================================
+header lookup   ``S_HDR_CMP``                     key compare, free slots, window compare
+\               ``S_HDR_PICK``                    encode the match, its bitmap, lowest free
+\               ``S_HDR_DECIDE``                  verdict, take a free slot
+\               ``S_HDR_BASE``, ``S_HDR_ADDR``    buffer address of the fragment
+end word        ``S_END``                         commit, sync, run of rejected fragments
+row decision    ``S_DUE_CMP``                     row compare against the pointer
+\               ``S_DUE_SUM``                     completion, open fragment hit
+\               ``S_DUE_DECIDE``, ``S_CLOSE``     release or evict, move the pointer, kill
+=============== ================================= ==========================================
+
+Alongside the state machine, in any cycle, the demultiplexer frees released
+slots, ``rd_abort`` sets a pending abort and the outputs (buffer write, media
+clock message, row command) complete their handshakes. A word is taken only in
+``S_IDLE`` with no output and no abort pending. In ``S_IDLE`` a drain comes
+first, then a pending abort, then a due row, then a word.
+
+The same-cycle meetings resolve as follows:
+
+* A header is taken at the earliest two cycles after ``S_END``, because the
+  media clock message of the commit holds ``rd_ready`` low for a cycle. The
+  compare therefore reads the committed bitmap, so the RTL stalls and needs no
+  bypass.
+* A commit and the decision of the same row never fall in one cycle. A due
+  row waiting in ``S_IDLE`` wins over a waiting end word, so the decision sees
+  the table before the commit, kills the open fragment, and its end word is
+  counted late.
+* The demultiplexer frees only released slots and the lookup takes only a slot
+  that was free in ``S_HDR_CMP``, so the two never write the same slot. A slot
+  freed in or after the compare cycle is seen by the next header.
+* A drain acts in ``S_IDLE`` only, after the running operation. A loss of sync
+  happens in ``S_END`` or ``S_DUE_DECIDE``. A core reset can hit any cycle.
+* An rx abort is held until ``S_IDLE`` and then returns a slot that the open
+  fragment took. No word is taken while it is pending.
+
+Environment and size
+--------------------
+
+The listener sends a header, one payload word and a good or bad end word, and
+may be reset (a ``rd_abort`` pulse) in any cycle. A synchronised stream is sent
+rows from one behind the pointer to one past the window, an unsynchronised one
+row 0 of any frame or row 1 of frame 0. The media clock raises a due in any
+cycle, the demultiplexer frees a slot of a row it has received in any cycle,
+and disable raises ``core_drain`` in any cycle. The core stops once the
+controller is idle and starts again with a clear. Every output is taken in the
+cycle after it is raised.
+
+The size is that of the protocol model (one stream, two slice rows, three frame
+numbers, one chunk a row, two fragments a chunk, two slots, a run of two
+rejected fragments), with one payload word a fragment. Slot indices are not
+symmetric here, because the RTL takes the lowest free slot.
+
+Properties
+----------
+
+=============== ================================================================
+group           property
+=============== ================================================================
+ownership       No two live slots hold the same chunk.
+ownership       A free slot is owned neither by the demultiplexer nor by an open
+                fragment, and a released slot belongs to the demultiplexer or
+                to the row command on its way.
+ownership       A filling or complete slot lies in the row window, or was just
+                taken by the open fragment.
+ownership       A payload word never lands in a complete or released slot or on
+                a committed range.
+data            A commit finds the word of its own fragment, written after its
+                header, in the slot of its own key. A released chunk holds only
+                committed words.
+data            The stream synchronises only on a row 0.
+order           The output receives rows in order, once each, and after a close
+                a row 0 first.
+counting        A good end word either commits or raises exactly one count.
+deadlock        Every slot can come free, the controller can return to idle and
+                a disable can complete.
+=============== ================================================================
+
+Results
+-------
+
+``make model`` runs the pipeline model with and without core resets after the
+protocol model, and ``make model-faults`` switches its fix off as well.
+
+======================== =============================================== ========= ======
+run                      result                                          states    time
+======================== =============================================== ========= ======
+pipeline clean           no error                                        2,949,616 188 s
+pipeline core reset      no error                                        2,949,616 154 s
+without kill count       a good fragment neither committed nor counted   3,782     1 s
+======================== =============================================== ========= ======
+
+Times are on two threads.
+
+Fault found in the RTL
+----------------------
+
+Commit 50b2ac6 of ``reasm_ctrl`` dropped the count of a killed fragment. The
+first fragment of row (0,0) is committed and the second is looked up, and the
+row is then due and evicted before its payload word. The fragment is killed,
+and at its good end word the verdict is still accept, so ``S_END`` neither
+commits nor raises ``evt_late``. The fix, in commit 96994c1, raises
+``evt_late`` for a killed fragment's good end word and leaves the run of
+rejected fragments alone, because an eviction is the controller's own doing and
+tells nothing of the camera. The model holds the fix as ``FIX_KILL_COUNT``, and
+the trace is the directed case ``killed_fragment_counted_late.txt``.
+
+Left out of the pipeline model
+------------------------------
+
+* Back-pressure on the outputs and ``mc_busy``. A longer stall only holds the
+  state machine in ``S_IDLE``, which the model reaches by a listener that sends
+  nothing.
+* The 31 cycles after a clear in which rx words are held off, the geometry
+  tables, malformed fragments and the buffer address arithmetic (a word is
+  addressed by slot and fragment index).
+* Two chunks a row, so the completion sum over chunks and the slot list of a
+  row command. Several streams, so the lowest-index choice among due streams.
+* A header inside an open fragment, which the rx FIFO does not produce, two
+  frees in one cycle and fragments of more than one payload word.
+* The counters other than the outcome of a good end word, and the contents of
+  the media clock messages.
