@@ -275,9 +275,12 @@ Clock gates take ``scan_en`` as their test enable in the RTL.
 
 After the first global placement the stitch script finds the clock of every
 scan flop by tracing its clock pin back through buffers and clock gates to a
-port, and checks it against the split into 32 chains that the table gives. The table of chains is
-``constraints/scan_chains.tcl``, which the shift SDC reads too, and the floorplan
-check recomputes the split from the placed design.
+port, and checks it against the split into 32 chains that the table gives.
+The table of chains is ``constraints/scan_chains.tcl``, which the shift SDC
+reads too. The split gives every domain one chain and then each further chain
+to the domain whose chains are longest, and the floorplan check recomputes it
+from the placed design. ppi therefore has one chain of 662 flops and the core
+25.
 
 .. list-table::
    :header-rows: 1
@@ -288,16 +291,16 @@ check recomputes the split from the placed design.
      - flops a chain
    * - ``core_clk``
      - 16,240
-     - 0 to 23
-     - 676 or 677
+     - 0 to 24
+     - 649 or 650
    * - ``rx_clk``
      - 2,019
-     - 24 to 27
+     - 25 to 28
      - 504 or 505
    * - ``ppi_clk``
      - 662
-     - 28 and 29
-     - 331
+     - 29
+     - 662
    * - ``apb_clk``
      - 700
      - 30 and 31
