@@ -21,7 +21,8 @@ SETTINGS := flow/settings.tcl flow/stage.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc) constraints/scan_chains.tcl
 export THREADS STAGE_DIR REPORT_DIR
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place gate equivalence early check_floorplan picture ci ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco eco_shift final gds views \
+  gate equivalence early check_floorplan picture signoff slack project-checks ci ci-flow clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -69,51 +70,69 @@ $(eval $(call layout_stage,global_place,global_place,$(STAGE_DIR)/scan_swap.odb)
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(STAGE_DIR)/global_place.odb $(SYNTH_DIR)/wrappers.tsv))
 $(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb))
 
-# CI GATE
-# Both modes' constraints on the placed design, the equivalence of its netlist with the RTL, the early
-# sign-off on its DEF and the floorplan and scan targets.
-gate: $(STAGE_DIR)/placed.odb
-	GATE_SDC=constraints/avtp_vdec.func.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_func.log 2>&1 \
-	  || { tail -30 $(LOG_DIR)/gate_func.log; exit 1; }
-	GATE_SDC=constraints/avtp_vdec.shift.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_shift.log 2>&1 \
-	  || { tail -30 $(LOG_DIR)/gate_shift.log; exit 1; }
-	@grep -h "^gate:" $(LOG_DIR)/gate_func.log $(LOG_DIR)/gate_shift.log
+# CLOCK TREE TO FINAL DATABASE
+# The later stages also read their own settings and the skew schedule, and load both corners.
+LATE_SETTINGS := flow/late_settings.tcl flow/late_stage.tcl flow/skew_schedule.tcl
+late_setting = $(shell echo 'source flow/settings.tcl; source flow/late_settings.tcl; puts [join $$$(1)]' | tclsh)
+$(eval $(call layout_stage,cts,cts,$(STAGE_DIR)/placed.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,global_route,global_route,$(STAGE_DIR)/cts.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,route,routed,$(STAGE_DIR)/global_route.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,eco,eco,$(STAGE_DIR)/routed.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,eco_shift,eco_shift,$(STAGE_DIR)/eco.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,final,final,$(STAGE_DIR)/eco_shift.odb $(LATE_SETTINGS)))
 
-EQUIV_DIR := $(BUILD)/equivalence
-equivalence: $(STAGE_DIR)/placed.odb
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/layout
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
-	$(LAYOUT) flow/equivalence_netlist.tcl > $(LOG_DIR)/equivalence_netlist.log 2>&1
-	cp $(STAGE_DIR)/equivalence.v $(EQUIV_DIR)/layout/netlist.v
-	$(call write_reference,$(EQUIV_DIR)/reference/ref.v)
-	$(call equivalence_job,$(EQUIV_DIR)/job.yaml)
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
-	  || { tail -30 run.log; exit 1; }
-	@tail -3 $(EQUIV_DIR)/run.log
+# GDS
+# The final DEF and the cells' layouts merged by KLayout with the platform's layer map.
+GDS := $(STAGE_DIR)/final.gds
+GDS_LEFS = $(call late_setting,tech_lef) $(call late_setting,cell_lefs) $(call late_setting,slvt_lef) \
+  $(call late_setting,macro_lefs)
+$(GDS): $(STAGE_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --def $(STAGE_DIR)/final.def --tech $(call late_setting,klayout_tech) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(call late_setting,cell_gds)) --out $@ \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
 
-early: $(STAGE_DIR)/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/placed.def > $(LOG_DIR)/early.log 2>&1 \
-	  || { tail -40 $(LOG_DIR)/early.log; exit 1; }
-	@tail -1 $(LOG_DIR)/early.log
+gds: $(GDS)
 
-check_floorplan: $(STAGE_DIR)/placed.odb
-	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/placed.def --netlist $(SYNTH_DIR)/netlist.v \
-	  --wrappers $(SYNTH_DIR)/wrappers.tsv
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, from constraints without the driving cells.
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+views: $(GDS)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/view_abstract.tcl > $(LOG_DIR)/view_abstract.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/view_abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/view_liberty.tcl > $(LOG_DIR)/view_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/view_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(STAGE_DIR)/final.v $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
 
-picture: $(STAGE_DIR)/placed.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STAGE_DIR)/placed.def PICTURE_PNG=$(REPORT_DIR)/placed.png \
-	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+# SIGN-OFF
+# The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
+# outline, which read the sign-off's parasitics.
+SIGNOFF_DIR := build/signoff/full
+SIGNOFF_CHECK_DIR := $(BUILD)/checks
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -1 $(LOG_DIR)/signoff.log; \
+	  $(MAKE) --no-print-directory project-checks SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
+	  exit $$status
 
-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) ci-flow
+slack: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical --out build/signoff/slack \
+	  > $(LOG_DIR)/slack.log 2>&1; status=$$?; tail -1 $(LOG_DIR)/slack.log; exit $$status
 
-ci-flow: place
-	$(MAKE) gate
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check_floorplan
-
-clean-flow:
-	rm -rf $(BUILD)
+SPEF_DIR ?= build/signoff/full/parasitics
+project-checks:
+	@mkdir -p $(SIGNOFF_CHECK_DIR)
+	for corner in ss ff; do \
+	  FIGURE_CORNER=$$corner SPEF=$(SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef DATABASE=$(STAGE_DIR)/final.odb \
+	    CHECK_DIR=$(SIGNOFF_CHECK_DIR) $(LAYOUT) scripts/clock_figures.tcl > $(LOG_DIR)/clock_figures_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/clock_figures_$$corner.log; exit 1; }; \
+	done
+	status=0; \
+	python3 scripts/check_clocks.py --figures $(SIGNOFF_CHECK_DIR) --schedule flow/skew_schedule.tcl || status=1; \
+	python3 scripts/check_cells.py --def $(STAGE_DIR)/final.def || status=1; \
+	exit $$status

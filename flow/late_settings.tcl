@@ -1,0 +1,55 @@
+# CORNERS
+# Setup is repaired at SS, hold at SS and FF. SLVT comes in only with the repairs after the tree.
+set corners {ss ff}
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+proc slvt_libs {corner} {
+  set files {}
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_SLVT_${corner}_nldm_2*.lib*]
+  }
+  return $files
+}
+set corner_libs [dict create \
+  ss [concat [corner_libs SS] [slvt_libs SS] $macro_libs] \
+  ff [concat [corner_libs FF] [slvt_libs FF] $macro_libs]]
+
+# CLOCK TREE
+set skew_schedule flow/skew_schedule.tcl
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 50            ;# ps, inside the base group; the check allows 80
+set clock_max_slew 70            ;# ps at SS at the register pins, about 50 at TT
+set clock_cluster_size 32
+set clock_cluster_diameter 50    ;# um
+set clock_trunk_layers M6-M7
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# REPAIR
+set scan_input_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10              ;# ps
+set hold_margin 8                ;# ps, over the 8 ps of uncertainty
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_max_buffer_percent 8
+
+# ROUTING
+set routing_adjustment 0.25
+
+# FILL
+# Plain fillers only: they are placed after routing, and decap cells carry metal that can break spacing there.
+# Each threshold's implant needs fillers of its own.
+set fillers {}
+foreach vt {R L SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# GDS
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# TARGETS OF THE PROJECT CHECKS
+set slvt_max_share 0.28          ;# SLVT cells over all cells
+set hold_max_area_share 0.08     ;# hold buffers over the standard-cell area
+set final_max_utilization 0.65   ;# cells, taps and macros over the core, after the last repair
+set core_max_aspect 1.3
