@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/netlist.v"
-def = "build/flow/stages/placed.def"
+def = "build/flow/stages/final.def"
+gds = "build/flow/stages/final.gds"
 
 # MODES
 [[mode]]
