@@ -660,7 +660,7 @@ module reasm_ctrl #(
           row_frame <= ptr_frame[due_stream];
           row_row <= ptr_row[due_stream];
           row_slots <= due_slots;
-          evt_incomplete <= !due_all && due_seen;
+          evt_incomplete <= !due_all;
           if (ptr_row[due_stream] == rows_last) begin
             ptr_row[due_stream] <= 12'd0;
             ptr_frame[due_stream] <= ptr_frame[due_stream] + 16'd1;

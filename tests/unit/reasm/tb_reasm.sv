@@ -195,6 +195,7 @@ module tb_reasm;
   bit lanes_hold = 1'b0;
   int released_rows = 0;
   int filled_rows = 0;
+  int missing_rows = 0;                          // filled rows that held no fragment
   int count [9];
   string cmd_log [$];
   string chunk_log [2][$];
@@ -215,6 +216,9 @@ module tb_reasm;
     end
     if (row_valid && row_ready && row_kind == 2'd1) begin
       filled_rows = filled_rows + 1;
+    end
+    if (u_ctrl.state == u_ctrl.S_DUE_DECIDE && !u_ctrl.due_seen) begin
+      missing_rows = missing_rows + 1;
     end
     if (cmd_valid && cmd_ready) begin
       string text;
@@ -546,6 +550,7 @@ module tb_reasm;
         mark();
         released_rows = 0;
         filled_rows = 0;
+        missing_rows = 0;
       end else if (line.substr(0, 5) == "header") begin
         int first;
         int words;
@@ -599,8 +604,12 @@ module tb_reasm;
         check_field(line, "out_of_window", count[1] - base[1]);
         check_field(line, "duplicate", count[2] - base[2]);
         check_field(line, "no_slot", count[3] - base[3]);
-        check_field(line, "incomplete", count[5] - base[5]);
-        check_field(line, "missing", filled_rows - (count[5] - base[5]));
+        // A missing row is counted as incomplete too, so the counter holds both.
+        check_field(line, "incomplete", count[5] - base[5] - missing_rows);
+        check_field(line, "missing", missing_rows);
+        if (count[5] - base[5] != filled_rows) begin
+          fail($sformatf("%s: %0d incomplete events for %0d filled rows", path, count[5] - base[5], filled_rows));
+        end
         check_field(line, "released", released_rows);
         check_field(line, "filled", filled_rows);
         check_field(line, "free_slots", free_slots);
@@ -682,7 +691,7 @@ module tb_reasm;
     // MISSING ROWS
     mark();
     wait_until(row_time(1, 3) + 400);
-    expect_counts("missing", 0, 0, 0, 0, 0, 0, 1, 0);
+    expect_counts("missing", 0, 0, 0, 0, 0, 2, 1, 0);
     expect_cmds("missing", '{"fill s0 f1", "fill s0 f1 last"});
     if (stream_synced[0] != 1'b0) fail("missing: stream still synchronized");
     expect_slots_free("missing");
