@@ -5,49 +5,76 @@ module rate_control (
   input  logic       clear,
   input  logic [7:0] target,
 
+  // GROUP SIZES, FROM REGISTERS
   input  logic       update,
   input  logic [5:0] bits_y,
   input  logic [5:0] bits_co,
   input  logic [5:0] bits_cg,
 
-  output logic [2:0] q
+  // LEVEL OF THE NEXT GROUP
+  output logic       level_valid,       // two cycles after update
+  output logic [2:0] level
 );
 
+  logic               delta_valid;
+  logic signed [9:0]  delta;             // group bits less the target
+  logic signed [9:0]  group_delta;
   logic signed [11:0] fullness;
-  logic signed [13:0] sum;
+  logic signed [12:0] sum;
   logic signed [11:0] held;
-  logic [2:0]         level;
 
-  assign sum = 14'(fullness) + $signed({8'd0, bits_y}) + $signed({8'd0, bits_co}) + $signed({8'd0, bits_cg}) - $signed({6'd0, target});
+  // GROUP DELTA
+  assign group_delta = $signed({2'b00, bits_y}) + $signed({2'b00, bits_co}) + $signed({2'b00, bits_cg})
+                     - $signed({2'b00, target});
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      delta_valid <= 1'b0;
+    end else begin
+      delta_valid <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      delta <= group_delta;
+    end
+  end
+
+  // FULLNESS
+  assign sum = $signed({fullness[11], fullness}) + $signed({{3{delta[9]}}, delta});
 
   always_comb begin
-    if (sum > 14'sd2047) begin
+    if (sum > 13'sd2047) begin
       held = 12'sd2047;
-    end else if (sum < -14'sd2048) begin
+    end else if (sum < -13'sd2048) begin
       held = -12'sd2048;
     end else begin
       held = sum[11:0];
     end
   end
 
-  // q = min(7, F div 64), 0 while F < 0
-  always_comb begin
-    if (held[11]) begin
-      level = 3'd0;
-    end else if (held[10:9] != 2'd0) begin
-      level = 3'd7;
-    end else begin
-      level = held[8:6];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       fullness <= '0;
-      q <= '0;
-    end else if (update) begin
-      fullness <= held;
-      q <= level;
+      level_valid <= 1'b0;
+    end else begin
+      level_valid <= delta_valid;
+      if (delta_valid) begin
+        fullness <= held;
+      end
+    end
+  end
+
+  // LEVEL
+  // q = min(7, F div 64), 0 while F < 0
+  always_comb begin
+    if (fullness[11]) begin
+      level = 3'd0;
+    end else if (fullness[10:9] != 2'd0) begin
+      level = 3'd7;
+    end else begin
+      level = fullness[8:6];
     end
   end
 

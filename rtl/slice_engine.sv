@@ -131,7 +131,6 @@ module slice_engine (
   logic        pending;                    // group waiting for step A
   logic        pending_history;
   logic [14:0] pending_indices;
-  logic [2:0]  pending_q;
   logic        current_history;
   logic [14:0] current_indices;
   logic        queue_space;
@@ -139,7 +138,6 @@ module slice_engine (
   logic        go_b;
   logic        push;
   logic        report;
-  logic [2:0]  q;
 
   assign fetch = parsing & ~parse_done;
   assign more = parsed != cfg_groups;
@@ -200,13 +198,10 @@ module slice_engine (
     end
   end
 
-  // The level of group g is taken at its step B, when the fullness holds
-  // exactly the groups before it.
   always_ff @(posedge clk) begin
     if (go_b) begin
       pending_history <= current_history;
       pending_indices <= current_indices;
-      pending_q <= q;
     end
   end
 
@@ -233,17 +228,38 @@ module slice_engine (
     end
   end
 
+  // RATE CONTROL
+  // The level runs from the registered group report, so the decoders' size
+  // fields stay off the fullness loop. The level of group g is written at the
+  // fourth edge after the report of group g-1, a cycle ahead of the earliest
+  // issue of its first pixel. Eight entries cover the groups between the
+  // level write and the queue head.
+  logic       level_valid;
+  logic [2:0] level;
+  logic [7:0][2:0] levels;
+  logic [2:0] level_write;
+  logic [2:0] level_read;
+
   rate_control u_rate (
-    .clk     (clk),
-    .rst     (rst),
-    .clear   (start),
-    .target  (cfg_rc_target),
-    .update  (report),
-    .bits_y  (y_bits),
-    .bits_co (report_co),
-    .bits_cg (report_cg),
-    .q       (q)
+    .clk         (clk),
+    .rst         (rst),
+    .clear       (start),
+    .target      (cfg_rc_target),
+    .update      (group_valid),
+    .bits_y      (group_bits_y),
+    .bits_co     (group_bits_co),
+    .bits_cg     (group_bits_cg),
+    .level_valid (level_valid),
+    .level       (level)
   );
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      levels[0] <= '0;
+    end else if (level_valid) begin
+      levels[level_write] <= level;
+    end
+  end
 
   // GROUP QUEUE
   localparam int GROUPS = 4;
@@ -252,7 +268,6 @@ module slice_engine (
   logic [GROUPS-1:0][26:0] queue_y;
   logic [GROUPS-1:0][29:0] queue_co;
   logic [GROUPS-1:0][29:0] queue_cg;
-  logic [GROUPS-1:0][2:0]  queue_q;
   logic [1:0]              queue_write;
   logic [1:0]              queue_read;
   logic [2:0]              queue_count;
@@ -275,7 +290,6 @@ module slice_engine (
       queue_y[queue_write] <= push_y;
       queue_co[queue_write] <= chroma_residuals[0];
       queue_cg[queue_write] <= chroma_residuals[1];
-      queue_q[queue_write] <= pending_q;
     end
   end
 
@@ -288,6 +302,16 @@ module slice_engine (
       queue_write <= queue_write + 2'(push);
       queue_read <= queue_read + 2'(pop);
       queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      level_write <= 3'd1;
+      level_read <= '0;
+    end else begin
+      level_write <= level_write + 3'(level_valid);
+      level_read <= level_read + 3'(pop);
     end
   end
 
@@ -385,7 +409,7 @@ module slice_engine (
       request_history <= queue_history[queue_read];
       request_index <= pixel_y[4:0];
       request_residual <= {pixel_y, pixel_co, pixel_cg};
-      request_q <= queue_q[queue_read];
+      request_q <= levels[level_read];
     end
   end
 
