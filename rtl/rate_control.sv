@@ -24,8 +24,8 @@ module rate_control (
   logic signed [11:0] held;
 
   // GROUP DELTA
-  assign group_delta = $signed({2'b00, bits_y}) + $signed({2'b00, bits_co}) + $signed({2'b00, bits_cg})
-                     - $signed({2'b00, target});
+  assign group_delta = $signed({4'd0, bits_y}) + $signed({4'd0, bits_co}) + $signed({4'd0, bits_cg})
+                     - $signed({2'd0, target});
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
