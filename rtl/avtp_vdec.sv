@@ -670,8 +670,7 @@ module avtp_vdec #(
     .wr_data      (tx_wr_data)
   );
 
-  // The core learns of a ppi reset from ppi_reset_seen, so the FIFO's own
-  // write-side abort stays open.
+  // The core learns of a ppi reset from ppi_reset_seen of the core control.
   tx_fifo u_tx_fifo (
     .wr_clk      (core_clk),
     .wr_rst      (core_rst),
@@ -680,7 +679,6 @@ module avtp_vdec #(
     .wr_ready    (tx_wr_ready),
     .wr_kind     (tx_wr_kind),
     .wr_data     (tx_wr_data),
-    .wr_abort    (),
     .rd_clk      (ppi_clk),
     .rd_rst      (ppi_rst),
     .rd_peer_rst (core_rst_in_ppi),

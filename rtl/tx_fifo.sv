@@ -10,7 +10,6 @@ module tx_fifo #(
   output logic         wr_ready,
   input  logic [1:0]   wr_kind,
   input  logic [63:0]  wr_data,
-  output logic         wr_abort,      // pulse once the ppi reset has ended
 
   // READ SIDE
   input  logic         rd_clk,
@@ -37,7 +36,6 @@ module tx_fifo #(
   logic [ADDR:0] wr_gray;
   logic [ADDR:0] rd_gray_seen;
   logic [ADDR:0] rd_ptr_seen;
-  logic          peer_reset_held;
 
   logic          rd_reset;
   logic          available;
@@ -109,16 +107,6 @@ module tx_fifo #(
   always_ff @(posedge wr_clk) begin
     if (write) begin
       storage[wr_ptr[ADDR-1:0]] <= {wr_kind, wr_data};
-    end
-  end
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
-      peer_reset_held <= 1'b0;
-      wr_abort <= 1'b0;
-    end else begin
-      peer_reset_held <= wr_peer_rst;
-      wr_abort <= peer_reset_held && !wr_peer_rst;
     end
   end
 

@@ -28,7 +28,6 @@ module tb_csi2_tx;
   logic        wr_ready;
   logic [1:0]  wr_kind = '0;
   logic [63:0] wr_data = '0;
-  logic        wr_abort;
   logic        rd_valid;
   logic        rd_ready;
   logic [1:0]  rd_kind;
@@ -53,7 +52,6 @@ module tb_csi2_tx;
     .wr_ready    (wr_ready),
     .wr_kind     (wr_kind),
     .wr_data     (wr_data),
-    .wr_abort    (wr_abort),
     .rd_clk      (ppi_clk),
     .rd_rst      (ppi_rst),
     .rd_peer_rst (core_rst_seen),
