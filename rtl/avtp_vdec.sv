@@ -275,7 +275,6 @@ module avtp_vdec #(
   );
 
   // CORE CONTROL
-  logic [3:0]   cfg_stream_enable;
   logic [10:0]  cfg_slice_width;
   logic [11:0]  cfg_rows;
   logic [2:0]   cfg_slice_height;
@@ -318,7 +317,6 @@ module avtp_vdec #(
     .ppi_reset         (ppi_rst_in_core),
     .rx_fifo_empty     (rx_fifo_empty),
     .ptp_time_ns       (ptp_time_ns),
-    .reg_stream_enable (reg_stream_enable),
     .reg_slice_width   (reg_slice_width),
     .reg_rows          (reg_rows),
     .reg_slice_height  (reg_slice_height),
@@ -327,7 +325,6 @@ module avtp_vdec #(
     .reg_rc_target     (reg_rc_target),
     .reg_line_period   (reg_line_period),
     .reg_fill_rgb      (reg_fill_rgb),
-    .cfg_stream_enable (cfg_stream_enable),
     .cfg_slice_width   (cfg_slice_width),
     .cfg_rows          (cfg_rows),
     .cfg_slice_height  (cfg_slice_height),

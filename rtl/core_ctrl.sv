@@ -14,7 +14,6 @@ module core_ctrl #(
   input  logic [31:0]           ptp_time_ns,        // block port
 
   // CONFIGURATION REGISTERS, STATIC WHILE ENABLE IS LOW
-  input  logic [3:0]            reg_stream_enable,
   input  logic [10:0]           reg_slice_width,
   input  logic [11:0]           reg_rows,
   input  logic [2:0]            reg_slice_height,
@@ -25,7 +24,6 @@ module core_ctrl #(
   input  logic [23:0]           reg_fill_rgb,
 
   // SHADOW CONFIGURATION
-  output logic [3:0]            cfg_stream_enable,
   output logic [10:0]           cfg_slice_width,
   output logic [11:0]           cfg_rows,
   output logic [2:0]            cfg_slice_height,
@@ -195,7 +193,6 @@ module core_ctrl #(
   // SHADOW CONFIGURATION
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_stream_enable <= '0;
       cfg_slice_width <= '0;
       cfg_rows <= '0;
       cfg_slice_height <= '0;
@@ -206,7 +203,6 @@ module core_ctrl #(
       cfg_fill_rgb <= '0;
       cfg_slot_words <= '0;
     end else if (load_now) begin
-      cfg_stream_enable <= reg_stream_enable;
       cfg_slice_width <= reg_slice_width;
       cfg_rows <= reg_rows;
       cfg_slice_height <= reg_slice_height;

@@ -14,7 +14,6 @@ module tb_core;
   logic         rx_fifo_empty = 1'b1;
   logic [31:0]  ptp_time_ns = 32'h1234_5678;
 
-  logic [3:0]   reg_stream_enable = 4'h3;
   logic [10:0]  reg_slice_width = 11'd960;
   logic [11:0]  reg_rows = 12'd1536;
   logic [2:0]   reg_slice_height = 3'd1;
@@ -24,7 +23,6 @@ module tb_core;
   logic [23:0]  reg_line_period = 24'h298DF0;
   logic [23:0]  reg_fill_rgb = 24'h123456;
 
-  logic [3:0]   cfg_stream_enable;
   logic [10:0]  cfg_slice_width;
   logic [11:0]  cfg_rows;
   logic [2:0]   cfg_slice_height;
@@ -61,7 +59,6 @@ module tb_core;
     .ppi_reset         (ppi_reset),
     .rx_fifo_empty     (rx_fifo_empty),
     .ptp_time_ns       (ptp_time_ns),
-    .reg_stream_enable (reg_stream_enable),
     .reg_slice_width   (reg_slice_width),
     .reg_rows          (reg_rows),
     .reg_slice_height  (reg_slice_height),
@@ -70,7 +67,6 @@ module tb_core;
     .reg_rc_target     (reg_rc_target),
     .reg_line_period   (reg_line_period),
     .reg_fill_rgb      (reg_fill_rgb),
-    .cfg_stream_enable (cfg_stream_enable),
     .cfg_slice_width   (cfg_slice_width),
     .cfg_rows          (cfg_rows),
     .cfg_slice_height  (cfg_slice_height),
