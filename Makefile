@@ -106,7 +106,8 @@ views: $(GDS)
 	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/view_liberty.tcl > $(LOG_DIR)/view_$$corner.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/view_$$corner.log; exit 1; }; \
 	done
-	cp $(GDS) $(STAGE_DIR)/final.v $(VIEW_DIR)/
+	cp $(GDS) $(VIEW_DIR)/$(DESIGN).gds
+	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
 	@ls $(VIEW_DIR)
 
 # SIGN-OFF
@@ -114,8 +115,9 @@ views: $(GDS)
 # outline, which read the sign-off's parasitics.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
+SIGNOFF_FLAGS ?=
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) --no-print-directory project-checks SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	  exit $$status
@@ -136,3 +138,53 @@ project-checks:
 	python3 scripts/check_clocks.py --figures $(SIGNOFF_CHECK_DIR) --schedule flow/skew_schedule.tcl || status=1; \
 	python3 scripts/check_cells.py --def $(STAGE_DIR)/final.def || status=1; \
 	exit $$status
+
+# CI GATE
+# Both modes' constraints on the placed design, the equivalence of its netlist with the RTL, the early
+# sign-off on its DEF and the floorplan and scan targets.
+gate: $(STAGE_DIR)/placed.odb
+	GATE_SDC=constraints/avtp_vdec.func.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_func.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/gate_func.log; exit 1; }
+	GATE_SDC=constraints/avtp_vdec.shift.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_shift.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/gate_shift.log; exit 1; }
+	@grep -h "^gate:" $(LOG_DIR)/gate_func.log $(LOG_DIR)/gate_shift.log
+
+EQUIV_DIR := $(BUILD)/equivalence
+equivalence: $(STAGE_DIR)/placed.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/layout
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	$(LAYOUT) flow/equivalence_netlist.tcl > $(LOG_DIR)/equivalence_netlist.log 2>&1
+	cp $(STAGE_DIR)/equivalence.v $(EQUIV_DIR)/layout/netlist.v
+	$(call write_reference,$(EQUIV_DIR)/reference/ref.v)
+	$(call equivalence_job,$(EQUIV_DIR)/job.yaml)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || { tail -30 run.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/run.log
+
+early: $(STAGE_DIR)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/placed.def > $(LOG_DIR)/early.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/early.log; exit 1; }
+	@tail -1 $(LOG_DIR)/early.log
+
+check_floorplan: $(STAGE_DIR)/placed.odb
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/placed.def --netlist $(SYNTH_DIR)/netlist.v \
+	  --wrappers $(SYNTH_DIR)/wrappers.tsv
+
+PICTURE ?= placed
+picture: $(STAGE_DIR)/$(PICTURE).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STAGE_DIR)/$(PICTURE).def PICTURE_PNG=$(REPORT_DIR)/$(PICTURE).png \
+	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) ci-flow
+
+ci-flow: place
+	$(MAKE) gate
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
