@@ -170,7 +170,7 @@ while {1} {
   foreach group $groups {
     set x [expr {round([centroid_x $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${depth}_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${depth}_$index"]
     set net [odb::dbNet_create $block "scan_en_tree_${depth}_$index"]
     [$buffer findITerm Y] connect $net
     foreach item $group {
