@@ -104,7 +104,8 @@ puts [format "cts: core_clk base group %d sinks, late latency at SS %.1f to %.1f
 # wire and the buffer, comes nearest the target. The 25 fF macro pin then hangs on a short wire, and the long
 # wire carries only a buffer input. Nets of the root are left alone, since a long wire there would slow the whole
 # tree. The wire is first priced at 0.2 ps/um and then as measured, for up to eight tries, in two rounds, since
-# the taps move the base group a little.
+# the taps move the base group a little. The targets allow for the routed wires, which make the macro pins
+# later against the registers than the placement estimate does.
 proc tap_candidates {root x y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set candidates {}
@@ -199,7 +200,7 @@ for {set round 0} {$round < 2} {incr round} {
   set base_mean [mean_latency $base_pins]
   set taps {}
   dict for {name root} $macro_roots {
-    set target [expr {$base_mean + [dict get $macro_offsets $name]}]
+    set target [expr {$base_mean + [dict get $macro_offsets $name] - $macro_clock_bias}]
     set buffer [dict get $macro_buffers $name]
     $buffer swapMaster [[ord::get_db] findMaster $macro_clock_buffer]
     dict set taps $name [hang_macro $name $buffer $root $target]
@@ -214,7 +215,7 @@ dict for {name tap} $taps {
   lassign $tap net at arrival
   puts $table [join [list [plain_name $name] [dict get $macro_roots $name] [$net getName] [format %.1f $arrival] \
     [[[dict get $macro_buffers $name] getMaster] getName] [format %.1f [late_arrival "$name/clk"]] \
-    [format %.1f [expr {$base_mean + [dict get $macro_offsets $name]}]]] "\t"]
+    [format %.1f [expr {$base_mean + [dict get $macro_offsets $name] - $macro_clock_bias}]]] "\t"]
 }
 close $table
 puts [format "cts: base group mean %.1f ps" $base_mean]

@@ -5,6 +5,7 @@ source flow/late_stage.tcl
 set_thread_count $::env(THREADS)
 load_corners routed
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_via_resistance
 
 # ECO ON THE ROUTED DESIGN
 # Setup at SS and hold at both corners on extracted wires; each round reroutes what it touched and extracts again.

@@ -5,6 +5,7 @@ source flow/late_stage.tcl
 set_thread_count $::env(THREADS)
 load_corners eco $sdc_shift
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_via_resistance
 
 # ECO IN SHIFT MODE
 # The scan inputs and the chains' hops get their hold repair under the shift constraints. Setup has the whole

@@ -23,6 +23,7 @@ set clock_cluster_size 32
 set clock_cluster_diameter 50    ;# um
 set clock_trunk_layers M6-M7
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_bias 12          ;# ps; the routed layout reads the macro pins this much later against the registers
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # REPAIR
@@ -34,6 +35,8 @@ set hold_max_buffer_percent 8
 
 # ROUTING
 set routing_adjustment 0.25
+# Cut resistance in ohms, the platform's values; the extraction rules hold none.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 
 # FILL
 # Plain fillers only: they are placed after routing, and decap cells carry metal that can break spacing there.

@@ -17,9 +17,14 @@ proc load_corners {name {sdc ""}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
 }
 
+proc set_via_resistance {} {
+  dict for {layer ohms} $::via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+
 # The timer sees extracted wires at once only with -for_timing.
-proc routed_parasitics {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+proc routed_parasitics {{for_timing 1}} {
+  set_via_resistance
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}[expr {$for_timing ? "-for_timing" : ""}]
 }
 
 # FIGURES

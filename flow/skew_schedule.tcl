@@ -7,6 +7,6 @@ set group_tolerance 15
 
 # group, offset from the base group's mean, sinks: the clock pins of these macro masters or instances
 set skew_groups {
-  sram -115 {masters fakeram_256x128}
+  sram -105 {masters fakeram_256x128}
   line -80  {masters fakeram_256x64}
 }

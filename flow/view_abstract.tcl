@@ -8,6 +8,6 @@ set out $::env(VIEW_DIR)
 
 # LEF, SPEF, SDC
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+routed_parasitics 0
 write_spef $out/$design.spef
 write_sdc $out/$design.sdc

@@ -26,5 +26,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $sdc_func]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+source flow/late_stage.tcl
+set_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

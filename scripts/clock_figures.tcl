@@ -28,17 +28,20 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 close $table
 
 # MACROS
-# The clock pin's latency, the worst hold slack at the inputs and the worst slack of the read paths.
+# The clock pin's latency, the worst slacks at the inputs and the worst slack of the read paths.
 set table [open $out/${corner}_macros.tsv w]
-puts $table "macro\tclock_late_ps\tinput_hold_ps\tread_setup_ps"
+puts $table "macro\tclock_late_ps\tinput_setup_ps\tinput_hold_ps\tread_setup_ps"
 foreach macro [[ord::get_db_block] getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set inst [get_cells [$macro getName]]
   set name [get_full_name $inst]
+  set setup 1e9
   set hold 1e9
   set read 1e9
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {[get_property $pin name] eq "clk"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} { set setup $slack }
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $hold} { set hold $slack }
   }
@@ -47,7 +50,7 @@ foreach macro [[ord::get_db_block] getInsts] {
     if {$slack ne "" && $slack < $read} { set read $slack }
   }
   puts $table [join [list $name [format %.1f [get_property [get_pins $name/clk] arrival_max_rise]] \
-    [format %.1f $hold] [format %.1f $read]] "\t"]
+    [format %.1f $setup] [format %.1f $hold] [format %.1f $read]] "\t"]
 }
 close $table
 
