@@ -402,7 +402,7 @@ def case_traffic(root):
     config = Config(ids, 0x3, 480, 4, 1, 480, 160, 16, period_register(6000), 0x808080)
     cameras = [Camera(config, 0, ids[0], 0x0A00, pictures.gradient, 600),
                Camera(config, 1, ids[1], 0x0B00, pictures.edges, 601)]
-    run_rows = 12
+    run_rows = 48
     burst = burst_ns(12, 160)
     starts, stamps = row_times(TRAFFIC_START_NS, config.line_period / 256, 2000, burst, run_rows)
     rng = seeded("traffic")
@@ -412,7 +412,8 @@ def case_traffic(root):
     return write_case(
         root, "traffic", "Plain traffic for reset and disable runs",
         """
-Two streams of light, plain traffic over three frames. The expected packets
+Two streams of light, plain traffic over twelve frames, so that every reset
+or disable of the directed runs is followed by whole frames. The expected packets
 are those of an undisturbed run. Every packet has flags bit 1 set, because
 the testbench applies its resets and disables at times of its own, and any
 line may then be cut or missing. The counters are not checked.
