@@ -122,8 +122,9 @@ Decisions
   lookup takes a slot for a new chunk at once, and a bad end word returns it.
 * A duplicate or no-slot fragment in the window ends a run of rejected
   fragments, so only late and out-of-window fragments count towards the 16.
-* A row is due only while its stream is synchronised. A due row with no
-  committed fragment counts as missing, and one with some counts as incomplete.
+* A row is due only while its stream is synchronised. Every due row that is
+  not complete counts as incomplete, and one with no committed fragment also
+  counts as missing.
 * Disable stops the stream at its next due row, which is released or evicted as
   usual, and then every slot of the stream that is not released is freed. An
   unsynchronised stream has no row boundary, so it stops at once. Stopped is
@@ -135,13 +136,8 @@ Decisions
 Not modelled
 ------------
 
-* The cycle-by-cycle model of the lookup, commit, release and free pipeline has
-  not been written. The same-cycle meetings (a commit and a release of the same
-  row, a slot freed by the demultiplexer and taken in the same cycle, a disable
-  or core reset during either) are not yet checked. Note that with a lookup that
-  reads the bitmap before a commit of the previous fragment has been written, a
-  duplicate can pass as new, so the pipeline needs a bypass from the commit to
-  the lookup or a stall.
+* The same-cycle meetings are covered by the pipeline model below, not by
+  this one.
 * More than one stream and more than one chunk a row (see Size).
 * Time. The model does not show that a restarted camera is recovered at its next
   frame start. Note also that the slot rule assumes the demultiplexer has read a

@@ -240,7 +240,8 @@ When the pointer's row is due:
   released to the row scheduler. Its slots stay released until the
   demultiplexer has read each chunk, and each slot is then freed.
 - if not, the row's slots are freed, the row is counted as incomplete and is
-  sent as ``SLICE_HEIGHT`` fill lines.
+  sent as ``SLICE_HEIGHT`` fill lines. A row with no fragment at all is
+  incomplete too.
 
 Either way an open fragment of that row is killed (its end word commits
 nothing and it is counted late), and the pointer then moves on by one row, to
@@ -645,8 +646,7 @@ in core_clk and its read side in ppi_clk:
 
 Core control (``core_ctrl`` to the other core units):
 
-- Shadow configuration, loaded at enable: ``cfg_stream_enable[3:0]``,
-  ``cfg_slice_width[10:0]``, ``cfg_rows[11:0]``, ``cfg_slice_height[2:0]``,
+- Shadow configuration, loaded at enable: ``cfg_slice_width[10:0]``, ``cfg_rows[11:0]``, ``cfg_slice_height[2:0]``,
   ``cfg_chunk_bytes[12:0]``, ``cfg_frag_bytes[12:0]``, ``cfg_rc_target[7:0]``,
   ``cfg_line_period[23:0]``, ``cfg_fill_rgb[23:0]``, and the derived
   ``cfg_slot_words[8:0]``, ``cfg_slot_count[5:0]``, ``cfg_groups[8:0]``
