@@ -99,3 +99,16 @@ name = "fakeram_256x64"
 # POWER
 [power]
 workload = "test=workload"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# FAULTS
+# Completion stuck low turns every due row into fill lines, which the workload must catch.
+[[fault]]
+patch = "tests/faults/completion_stuck_low.patch"
+fails = "bench"
