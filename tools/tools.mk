@@ -42,3 +42,6 @@ define equivalence_job
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(1)
 endef
+
+# Four-state simulation of the RTL for the unknown-output check, with the cell models' timing off
+FOUR_STATE_SIM = poppy sim --threads 2 -nospecify
