@@ -198,7 +198,12 @@ module apb_regs #(
       default: begin
         if (word_address[9:3] == ADDR_STREAM_ID[9:3]) begin
           // HI n holds ID bits 63:32, LO n bits 31:0
-          read_value = reg_stream_id[64*word_address[2:1] + 32*(1 - int'(word_address[0])) +: 32];
+          for (int n = 0; n < 4; n++) begin
+            if (word_address[2:1] == 2'(n) && !word_address[0])
+              read_value = reg_stream_id[64*n+32 +: 32];
+            if (word_address[2:1] == 2'(n) && word_address[0])
+              read_value = reg_stream_id[64*n +: 32];
+          end
         end else if (word_address[9:4] == ADDR_COUNTERS[9:4]) begin
           read_value = counter_value;
         end
@@ -235,8 +240,11 @@ module apb_regs #(
         ADDR_LINE_PERIOD:   reg_line_period <= pwdata[23:0];
         ADDR_FILL_RGB:      reg_fill_rgb <= pwdata[23:0];
         default: begin
-          if (word_address[9:3] == ADDR_STREAM_ID[9:3]) begin
-            reg_stream_id[64*word_address[2:1] + 32*(1 - int'(word_address[0])) +: 32] <= pwdata;
+          for (int n = 0; n < 4; n++) begin
+            if (word_address == ADDR_STREAM_ID + 10'(2*n))
+              reg_stream_id[64*n+32 +: 32] <= pwdata;
+            if (word_address == ADDR_STREAM_ID + 10'(2*n+1))
+              reg_stream_id[64*n +: 32] <= pwdata;
           end
         end
       endcase
