@@ -22,7 +22,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc) constraints/scan_chains.tcl
 export THREADS STAGE_DIR REPORT_DIR
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco eco_shift final gds views \
-  gate equivalence early check_floorplan picture signoff slack project-checks ci ci-flow clean-flow FORCE
+  gate equivalence early check_floorplan picture signoff slack project-checks ci ci-flow ci-bench test-model test-units clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -176,8 +176,23 @@ picture: $(STAGE_DIR)/$(PICTURE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STAGE_DIR)/$(PICTURE).def PICTURE_PNG=$(REPORT_DIR)/$(PICTURE).png \
 	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+# CONTINUOUS INTEGRATION
+# The model's tests, the unit testbenches, the top-level testbench with its mutants, and the flow through
+# placement with its checks.
+UNIT_TESTS := $(sort $(wildcard tests/unit/*/run*.sh))
+TEST_PYTHON ?= /usr/bin/python3
+
+test-model:
+	$(TEST_PYTHON) -m pytest -q tests/model
+
+test-units:
+	@for test in $(UNIT_TESTS); do echo "unit: $$test"; $$test > build/unit_$$(basename $$(dirname $$test))_$$(basename $$test .sh).log 2>&1 \
+	  || { tail -20 build/unit_$$(basename $$(dirname $$test))_$$(basename $$test .sh).log; exit 1; }; done
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+
+ci: test-model test-units ci-bench
 	$(MAKE) ci-flow
 
 ci-flow: place
@@ -188,3 +203,7 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# MODELS AND PROJECT CHECKS
+include model/murphi/model.mk
+-include scripts/checks.mk
