@@ -41,13 +41,39 @@ Flow
    * - ``place``
      - ``placed``
      - port buffers, timing-driven placement, ``repair_design``, legalization
+   * - ``cts``
+     - ``cts``
+     - scan input buffers, four clock trees, the macro clocks by the skew
+       schedule, setup and hold repair
+   * - ``global_route``
+     - ``global_route``
+     - global routing, repair on the routes, incremental reroute
+   * - ``route``
+     - ``routed``
+     - detailed routing on M2 to M7
+   * - ``eco``
+     - ``eco``
+     - setup and hold ECO on the routed design, functional constraints
+   * - ``eco_shift``
+     - ``eco_shift``
+     - hold ECO under the shift constraints
+   * - ``final``
+     - ``final``
+     - fillers, the final DEF and netlist
+   * - ``gds``
+     - ``final.gds``
+     - the final DEF merged with the cells' layouts
+   * - ``views``
+     - ``build/flow/views``
+     - LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS
 
 Every stage writes its database as ``.odb`` for the next stage and as DEF for
 the sign-off and the pictures, under ``build/flow/stages``. A stage runs again
 only when the content of one of its inputs changes: each has a stamp file with
 the SHA-256 of its scripts, settings, constraints and the database before it,
-which is rewritten only when a hash differs. The clock tree, routing and GDS
-stages will follow ``place`` in the same pattern.
+which is rewritten only when a hash differs. The stages from ``cts`` on also
+read ``flow/late_settings.tcl``, ``flow/late_stage.tcl`` and the skew schedule
+``flow/skew_schedule.tcl``, and load the SS and FF corners together.
 
 ``make ci-flow`` runs the stages and then the CI gate:
 
@@ -345,3 +371,99 @@ The functional SDC and the shift SDC share the port environment and budgets
   their chain, which leaves the tester and the pads the rest.
 - Cells and nets have 5% early and late derates, the SRAM arcs 10%, because
   their views are typical only.
+
+Clock tree and routing
+----------------------
+
+The clock trees are built from the ports with BUFx12 leaves and a BUFx24
+root in LVT, at most 32 sinks to a leaf buffer within 50 um, a slew aim of
+70 ps at SS (about 50 ps at TT, under the sign-off's 60 ps) and 50 ps of skew
+inside a tree. Clock wires are priced on M5. The ``core_clk`` latencies and
+the early macro clocks are set out in the skew schedule (``core_clk skew
+schedule``). The trees came out as follows on the placed design of run 06,
+as the tree builder reads them (without derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency at SS (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - 16,290
+     - 253 to 272
+     - 19
+   * - ``rx_clk``
+     - 2,021
+     - 163 to 167
+     - 4
+   * - ``ppi_clk``
+     - 664
+     - 158 to 177
+     - 19
+   * - ``apb_clk``
+     - 702
+     - 155 to 165
+     - 10
+
+Repair aims at 10 ps of setup slack at SS and 8 ps of hold slack at SS and FF
+on top of the SDC's uncertainty. SLVT cells are read in only from the clock
+tree on, so that only repair uses them. Routing uses M2 to M7 for signals and
+M4 to M7 for clocks, with the global router's capacity cut by 25% on every
+layer. After routing, the ECO stages repair on a full extraction, first under
+the functional constraints and then hold under the shift constraints, since
+the scan inputs and the chain hops are timed only there.
+
+The rows are filled with the plain fillers of each threshold after the last
+ECO. Decap cells carry metal that could break spacing to the routed wires, so
+none is added. KLayout merges the final DEF with the cells' layouts through
+the platform's layer map (``flow/gds.py``). The SRAM macros have no layout and
+stay black boxes, and the port shapes are copied from the pin datatype to the
+drawn metal.
+
+Project checks
+--------------
+
+``make signoff`` runs the whole sign-off and then the checks that it does not
+make, on the final layout with the sign-off's parasitics. Each fails the
+target when over its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - script
+   * - ``core_clk`` latency at every sink at SS, late, with derates
+     - 350 ps
+     - ``scripts/check_clocks.py``
+   * - skew among the base group's sinks at SS
+     - 80 ps
+     - ``scripts/check_clocks.py``
+   * - each scheduled macro clock against its group's target
+     - 15 ps
+     - ``scripts/check_clocks.py``
+   * - clock-path slew at every clock pin, SS and FF
+     - the SDC's ``set_max_transition -clock_path``, where set
+     - ``scripts/check_clocks.py``
+   * - SLVT cells over all cells
+     - 28%
+     - ``scripts/check_cells.py``
+   * - hold-buffer area over the standard-cell area
+     - 8%
+     - ``scripts/check_cells.py``
+   * - core outline against the floorplan's least sizes, aspect
+     - 190.08 x 178.2 um, 1.3
+     - ``scripts/check_cells.py``
+   * - cells, taps and macros over the core after the last repair
+     - 65%
+     - ``scripts/check_cells.py``
+
+The checks also print the mean ``core_clk`` latency at the registers behind
+``ptp_time_ns`` at SS and FF, which a top balances its clock to, and the
+count and area of hold buffers at the macro inputs. The figures come from
+``scripts/clock_figures.tcl``, which reads the final database with the
+sign-off's SPEF, one corner a session. The 65% ceiling leaves rows free for
+an ECO, since the placed design stands at 58% and the tree and repair add
+about a point.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
+source flow/late_settings.tcl
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lef [concat $cell_lefs $slvt_lef $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} { set area [list -area $::env(PICTURE_AREA)] }

@@ -2,3 +2,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 01_stub_flow,placed,-16.5,-16.5,28.7,0.099,not routed,7820,stub RTL with the real ports and nine macros; first pass of every stage
 02_grid_pitch,placed,-16.5,-16.5,28.7,0.099,not routed,7820,stub; M5/M6 straps at 5.4 um and M7 at 10.8 um; static drop 3.53% to 0.78%
 03_first_full_rtl,placed,24.2,0.0,22.0,0.099,not routed,13505,full RTL; core 216.00 x 187.38 um; core chains of 855 flops over the 800 limit
+05_first_route,signoff,69.9,0.0,9.7,not recorded,0,13944,RTL 0b00f25; first routed layout and whole sign-off; netlist name clash stopped the logic checks; two SRAM clocks 16 ps late
+06_schedule_signoff,signoff,133.7,0.0,12.9,1 track on 1 edge,0,13928,RTL 875ed46; SRAM group at 105 ps; whole sign-off recorded; layout checks and project checks pass; bench and configuration entries open

@@ -1,0 +1,124 @@
+core_clk skew schedule
+======================
+
+``core_clk`` clocks about 16,240 registers, two engine clock gates and the nine
+SRAM macros. The registers form the base group, which the tree builder
+balances. The macros are clocked early on purpose, because their read data
+comes 240 ps after the clock at SS (218 ps in the typical view plus the 10%
+derate), and because their 50 ps hold requirement would otherwise need
+several hold buffers on each of about 1,900 macro inputs. The schedule is
+written in ``flow/skew_schedule.tcl``, which the clock-tree stage and
+``scripts/check_clocks.py`` both read.
+
+Latencies are taken at SS on the late side with the SDC's 5% derate, the
+way the sign-off reads them, and offsets are counted from the mean latency
+of the base group.
+
+Groups
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - target latency at SS
+   * - base
+     - every ``core_clk`` register clock pin not in another group
+     - planned 250 ps, skew at most 80 ps
+   * - ``sram``
+     - clock pins of the five ``fakeram_256x128`` (four reassembly banks and
+       the stitch memory)
+     - base mean - 105 ps
+   * - ``line``
+     - clock pins of the four ``fakeram_256x64`` line buffers, behind the
+       engine clock gates
+     - base mean - 80 ps
+
+Every sink must stay within 350 ps, and every scheduled pin within 15 ps of
+its group's target.
+
+Derivation
+----------
+
+Base group
+~~~~~~~~~~
+
+We planned 250 ps for the base group. With BUFx12 and BUFx24 buffers in LVT,
+clusters of 32 sinks within 50 um and clock wires priced on M5, the tree
+reaches the farthest register of this 216 x 188 um core through five to seven
+levels, and the engine branches add a clock gate. The placed design gives
+266 to 286 ps before the macros are hung on the tree, and the routed layout
+265 to 291 ps (mean 277 ps, skew 26 ps) with the sign-off's parasitics. We keep the tree as built
+and hold it to the 350 ps ceiling and the 80 ps skew, since a further 40 ps
+would cost a level of larger buffers and gains no path. The macro targets
+follow the base mean, not the planned 250 ps.
+
+sram group
+~~~~~~~~~~
+
+We started from 115 ps before the base mean and settled on 105 ps.
+
+- The read paths start 240 ps after the macro clock. Clocking the macro
+  105 ps early leaves them 1176.5 - 35 - 240 + 105 = 1006 ps, less setup,
+  for the logic behind the read data. On the routed layout the read paths
+  kept at least 680 ps at SS.
+- The write, address and enable paths end at the macro 105 ps earlier than
+  at a register. The tightest, into the stitch memory, kept 238 ps at SS on
+  the routed layout.
+- Hold at the macro inputs needs 50 ps plus 8 ps of uncertainty. Buffer delay
+  at FF is about 0.56 of that at SS, so 105 ps at SS is about 59 ps at FF,
+  which covers the 58 ps without hold buffers. The paths into the macros add
+  their own delay on top: the worst FF hold slack at a bank or stitch input
+  was +46 ps on the routed layout, with no hold buffer there.
+- The banks and the stitch memory are fed from the first level of the
+  ``core_clk`` tree (about 93 ps at SS), which is the earliest net that can
+  take a long wire without slowing the whole tree. The macro buffer and the
+  wire to the far corners add 70 to 85 ps, so 115 ps was reached at the
+  placement estimate but read about 10 ps later with the sign-off's
+  parasitics (run 05). 105 ps is the figure the routed layout holds.
+
+line group
+~~~~~~~~~~
+
+The line buffers are clocked through their engine's clock gate, which the
+tree places late enough for the gated branch to balance with the rest. The
+gate's output arrives at about 157 ps at SS on the placement estimate, and
+the macro buffer and its wire add about 50 ps, so 80 ps before the base mean
+is about the earliest these pins can be clocked without taking them off
+their gate. At FF that is about 45 ps, short of the 58 ps of hold and
+uncertainty, and hold buffers at their inputs would make up the rest where a
+path needs it. On the routed layout none did: the paths into the line
+buffers kept at least +42 ps of hold at FF, since they start at registers
+with a clock-to-output delay of their own.
+
+No further group
+~~~~~~~~~~~~~~~~
+
+The placed design's worst ``core_clk`` setup path (in the line stitch, from
+``rd_ptr[1]`` to ``rd_ptr[6]``) kept 33 ps with ideal clocks, and the routed
+layout's worst setup slack is +134 ps at SS, so no path needs useful skew,
+and no further group is scheduled. A later group would be added
+to ``skew_groups`` with its instances and built by ``insert_buffer
+-load_pins`` on its leaf nets, since the tree builder ignores
+``set_clock_latency`` on pins.
+
+How the flow builds it
+----------------------
+
+- The nine macro clock pins leave their nets before the tree is built, so
+  that the tree builder does not give them a macro tree of their own.
+- The four trees (``core_clk``, ``rx_clk``, ``ppi_clk``, ``apb_clk``) are
+  built from their ports, ``core_clk`` from the middle of the south edge.
+- Each macro gets a buffer beside its clock pin. The stage tries the tree
+  nets of the macro's own root (``core_clk`` or its engine's clock gate),
+  measures the latency at the pin with each, and keeps the nearest to the
+  target. The buffer's size then trims the last 10 to 20 ps. This runs twice,
+  because the new loads on the tree move the base mean by about 20 ps.
+- The stage aims 12 ps earlier than the target (``macro_clock_bias``),
+  because the routed wires make the macro pins about that much later against
+  the registers than the placement estimate does (run 05).
+- Tree nets that drive no register, and the macro buffers' nets, are routed
+  on M6 and M7.
+- ``scripts/check_clocks.py`` holds the routed layout to the schedule with
+  the sign-off's parasitics (``make signoff``).
