@@ -1,0 +1,39 @@
+# PROJECT CHECKS
+CHECK_DIR := build/checks
+CHECK_THREADS := 4
+KIT_VERILOG = $(call setting,platform_dir)/verilog
+
+.PHONY: scan-shift xcheck
+
+# SCAN SHIFT
+# SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, to see it fail.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_DATABASE ?= $(STAGE_DIR)/final.odb
+SCAN_LIBS = $(wildcard $(call setting,lib_dir)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+SCAN_BREAK ?=
+scan-shift:
+	@test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL $(SCAN_DATABASE) not found"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	DATABASE=$(SCAN_DATABASE) NETLIST=$(SCAN_DIR)/netlist.v $(LAYOUT) scripts/scan/write_netlist.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/netlist.v --chains $(STAGE_DIR)/scan_chains.rpt \
+	  --liberty $(SCAN_LIBS) --macro-liberty $(MACRO_LIBS) --work $(SCAN_DIR) --threads $(CHECK_THREADS) \
+	  $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK))
+
+# UNKNOWN OUTPUTS AFTER RESET
+# XCHECK_PATCH=FILE runs the check on a patched copy of the RTL, to see it fail.
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_SEED ?= 1
+XCHECK_PATCH ?=
+XCHECK_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_*.v) \
+  $(patsubst %.lib,$(KIT_VERILOG)/%.v,$(notdir $(MACRO_LIBS)))
+xcheck:
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	cp --parents $(RTL_SOURCES) $(XCHECK_DIR)
+	$(if $(XCHECK_PATCH),patch -s -d $(XCHECK_DIR) -p1 < $(XCHECK_PATCH))
+	printf '%s\n' $(addprefix $(XCHECK_DIR)/,$(RTL_SOURCES)) $(XCHECK_MODELS) scripts/xcheck/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/files.f
+	$(FOUR_STATE_SIM) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_DIR)/run.log 2>&1; \
+	  status=$$?; grep "xcheck:" $(XCHECK_DIR)/run.log || tail -20 $(XCHECK_DIR)/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^xcheck: PASS" $(XCHECK_DIR)/run.log
