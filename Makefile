@@ -137,6 +137,8 @@ project-checks:
 	status=0; \
 	python3 scripts/check_clocks.py --figures $(SIGNOFF_CHECK_DIR) --schedule flow/skew_schedule.tcl || status=1; \
 	python3 scripts/check_cells.py --def $(STAGE_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
 # CI GATE
@@ -192,7 +194,7 @@ test-units:
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 
-ci: test-model test-units ci-bench
+ci: test-model test-units xcheck ci-bench
 	$(MAKE) ci-flow
 
 ci-flow: place
