@@ -6,7 +6,6 @@ source $skew_schedule
 set_thread_count $::env(THREADS)
 load_corners placed
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # SCAN INPUT BUFFERS
 # The port buffering of placement passes over the scan inputs, which functional mode holds at 0, so each gets

@@ -30,7 +30,6 @@ set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 set scan_input_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10              ;# ps
 set hold_margin 8                ;# ps, over the 8 ps of uncertainty
-set hold_buffer BUFx2_ASAP7_75t_R
 set hold_max_buffer_percent 8
 
 # ROUTING
