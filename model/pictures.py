@@ -122,3 +122,18 @@ def noise_and_palette(width, height, seed):
     left = noise(half, height, rng.randrange(1 << 30), 255)
     right = palette(width - half, height, rng.randrange(1 << 30), 4)
     return [left[y] + right[y] for y in range(height)]
+
+
+def black_slice_starts(picture, slice_width):
+    """A picture whose slices each begin with three black pixels.
+
+    Black is zero in every component, like a history entry after its line
+    start clear, so the first group of every slice is coded from the history.
+    """
+    def make(width, height, seed):
+        rows = picture(width, height, seed)
+        for row in rows:
+            for start in range(0, width, slice_width):
+                row[start:start + 3] = [(0, 0, 0)] * len(row[start:start + 3])
+        return rows
+    return make
