@@ -100,6 +100,67 @@ name = "fakeram_256x64"
 [power]
 workload = "test=workload"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb"]
+reason = "every register is a whole 32-bit word: the byte address bits, the write strobes and the protection type are ignored, as the interface note states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.reg_enable", "u_avtp_rx.stopped", "u_core_ctrl.core_stopped", "u_core_status.dst_ack", "u_core_status.src_req", "u_csi2_tx.running", "u_ppi_status.dst_ack", "u_ppi_status.src_req", "u_rx_fifo.rd_gray", "u_rx_fifo.wr_gray", "u_rx_status.dst_ack", "u_rx_status.src_req", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray"]
+reason = "enable and stopped levels, the status transfers' request and acknowledge, and the FIFOs' Gray pointers, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.release_stage1", "u_rx_reset.release_stage2"]
+reason = "the rx reset port, asserted at once and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ppi_rst_n"]
+to = ["u_ppi_reset.release_stage1", "u_ppi_reset.release_stage2"]
+reason = "the ppi reset port, asserted at once and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stage1", "u_core_reset.release_stage2"]
+reason = "the core reset port, asserted at once and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.release_stage1", "u_apb_reset.release_stage2"]
+reason = "the APB reset port, asserted at once and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.release_stage2", "u_core_reset.release_stage2", "u_ppi_reset.release_stage2", "u_rx_reset.release_stage2"]
+reason = "a domain's reset reaches a partner domain only through a two-stage sync_cell on the partner's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
+reason = "FIFO words, read only at addresses that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_status.hold_level", "u_rx_status.g_events.hold_event", "u_core_status.hold_level", "u_core_status.g_events.hold_event", "u_ppi_status.hold_level", "u_ppi_status.g_events.hold_event"]
+reason = "counter and status blocks held while the synchronized request is up, captured on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.reg_slice_width", "u_apb_regs.reg_slice_height", "u_apb_regs.reg_rows", "u_apb_regs.reg_rc_target", "u_apb_regs.reg_line_period", "u_apb_regs.reg_frag_bytes", "u_apb_regs.reg_fill_rgb", "u_apb_regs.reg_chunk_bytes", "u_apb_regs.reg_stream_id", "u_apb_regs.reg_stream_enable"]
+reason = "configuration, written only while every domain is stopped and loaded into each domain's shadow on the synchronized enable's rise"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n", "core_rst_n", "ppi_rst_n", "rx_rst_n"]
+reason = "the reset ports, which reach their domains' registers through reset_sync and the other domains through sync_cell"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
