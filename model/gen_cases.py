@@ -208,8 +208,8 @@ The throughput window starts at the due time of the second row.
 def case_sh2(root):
     ids = STREAM_IDS[:2] + [None, None]
     config = Config(ids, 0x3, 960, 3, 2, 960, 320, 22, 0x298DF0, 0x3050A0)
-    cameras = [Camera(config, 0, ids[0], 0xFFFF, pictures.black_slice_starts(pictures.edges, 960), 200),
-               Camera(config, 1, ids[1], 0x0200, pictures.black_slice_starts(pictures.columns, 960), 201)]
+    cameras = [Camera(config, 0, ids[0], 0xFFFF, pictures.recalled_slice_starts(pictures.edges, 960), 200),
+               Camera(config, 1, ids[1], 0x0200, pictures.recalled_slice_starts(pictures.columns, 960), 201)]
     run_rows = 6
     burst = burst_ns(24, 320)
     starts, stamps = row_times(TRAFFIC_START_NS, config.line_period / 256, 2900, burst, run_rows)
@@ -224,7 +224,8 @@ Two streams at SLICE_HEIGHT 2, so the second line of every slice row is
 predicted from the line above through the line buffer, at the full line rate
 of the workload. The pictures have edges that run down the picture, vertical
 gradients and columns of repeated colours. Every slice starts with three
-black pixels, which are coded from the history in the first group. Stream 0
+colours that come back as a history-mode group a few groups later, so the
+history entry of a line's first pixel is used. Stream 0
 numbers its frames across 0xFFFF, so frame 0 row 0 of stream 0 (the key of a
 cleared slot) is used. Two fill rows and a frame end close each stream after the traffic.
 """, config, schedule.build(), hold_ns=10000)
@@ -256,7 +257,7 @@ with a line above.
 def case_faults(root):
     ids = STREAM_IDS
     config = Config(ids, 0x7, 480, 4, 1, 480, 128, 16, period_register(8000), 0x10E070)
-    cameras = [Camera(config, 0, ids[0], 0x0042, pictures.gradient, 400),
+    cameras = [Camera(config, 0, ids[0], 0x0000, pictures.gradient, 400),
                Camera(config, 1, ids[1], 0x0100, pictures.edges, 401, start_row=2)]
     stream2 = Camera(config, 2, ids[2], 0, pictures.gradient, 402)
     run_rows = 12

@@ -124,16 +124,20 @@ def noise_and_palette(width, height, seed):
     return [left[y] + right[y] for y in range(height)]
 
 
-def black_slice_starts(picture, slice_width):
-    """A picture whose slices each begin with three black pixels.
+def recalled_slice_starts(picture, slice_width):
+    """A picture whose slices each open with three colours that come back.
 
-    Black is zero in every component, like a history entry after its line
-    start clear, so the first group of every slice is coded from the history.
+    Pixels 9 to 11 of each slice repeat pixel 0, so the encoder codes them
+    from the history through the entry that the line's first pixel made.
     """
+    opening = [(200, 40, 40), (40, 200, 40), (40, 40, 200)]
+
     def make(width, height, seed):
         rows = picture(width, height, seed)
         for row in rows:
             for start in range(0, width, slice_width):
-                row[start:start + 3] = [(0, 0, 0)] * len(row[start:start + 3])
+                if start + 12 <= width:
+                    row[start:start + 3] = opening
+                    row[start + 9:start + 12] = [opening[0]] * 3
         return rows
     return make
