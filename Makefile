@@ -192,7 +192,7 @@ test-units:
 	  || { tail -20 build/unit_$$(basename $$(dirname $$test))_$$(basename $$test .sh).log; exit 1; }; done
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci: test-model test-units xcheck ci-bench
 	$(MAKE) ci-flow
