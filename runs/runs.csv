@@ -4,3 +4,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 03_first_full_rtl,placed,24.2,0.0,22.0,0.099,not routed,13505,full RTL; core 216.00 x 187.38 um; core chains of 855 flops over the 800 limit
 05_first_route,signoff,69.9,0.0,9.7,not recorded,0,13944,RTL 0b00f25; first routed layout and whole sign-off; netlist name clash stopped the logic checks; two SRAM clocks 16 ps late
 06_schedule_signoff,signoff,133.7,0.0,12.9,1 track on 1 edge,0,13928,RTL 875ed46; SRAM group at 105 ps; whole sign-off recorded; layout checks and project checks pass; bench and configuration entries open
+09_bench_and_mutants,bench,n/a,n/a,n/a,n/a,n/a,n/a,RTL b8c48cd; ten bench runs pass in the sign-off's build at 752 Mpixel/s; mutants 22 of 30 over all modules and 17 of 20 in control
