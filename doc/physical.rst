@@ -53,7 +53,8 @@ Flow
      - detailed routing on M2 to M7
    * - ``eco``
      - ``eco``
-     - setup and hold ECO on the routed design, functional constraints
+     - macro clock trim, setup and hold ECO on the routed design, functional
+       constraints
    * - ``eco_shift``
      - ``eco_shift``
      - hold ECO under the shift constraints
@@ -411,9 +412,10 @@ Repair aims at 10 ps of setup slack at SS and 8 ps of hold slack at SS and FF
 on top of the SDC's uncertainty. SLVT cells are read in only from the clock
 tree on, so that only repair uses them. Routing uses M2 to M7 for signals and
 M4 to M7 for clocks, with the global router's capacity cut by 25% on every
-layer. After routing, the ECO stages repair on a full extraction, first under
-the functional constraints and then hold under the shift constraints, since
-the scan inputs and the chain hops are timed only there.
+layer. After routing, the ECO stages work on a full extraction: they trim
+the macro clock buffers to the skew schedule, repair setup and hold under the
+functional constraints, and then hold under the shift constraints, since the
+scan inputs and the chain hops are timed only there.
 
 The rows are filled with the plain fillers of each threshold after the last
 ECO. Decap cells carry metal that could break spacing to the routed wires, so

@@ -71,12 +71,12 @@ We started from 115 ps before the base mean and settled on 105 ps.
   which covers the 58 ps without hold buffers. The paths into the macros add
   their own delay on top: the worst FF hold slack at a bank or stitch input
   was +46 ps on the routed layout, with no hold buffer there.
-- The banks and the stitch memory are fed from the first level of the
-  ``core_clk`` tree (about 93 ps at SS), which is the earliest net that can
-  take a long wire without slowing the whole tree. The macro buffer and the
-  wire to the far corners add 70 to 85 ps, so 115 ps was reached at the
-  placement estimate but read about 10 ps later with the sign-off's
-  parasitics (run 05). 105 ps is the figure the routed layout holds.
+- The banks are fed from the first level of the ``core_clk`` tree (about
+  93 ps at SS), which is the earliest net that can take a long wire without
+  slowing the whole tree. The macro buffer and the wire add 70 to 85 ps, so
+  115 ps was reached at the placement estimate but read about 10 ps later
+  with the sign-off's parasitics (run 05). 105 ps is the figure the routed
+  layout holds.
 
 line group
 ~~~~~~~~~~
@@ -115,10 +115,21 @@ How the flow builds it
   measures the latency at the pin with each, and keeps the nearest to the
   target. The buffer's size then trims the last 10 to 20 ps. This runs twice,
   because the new loads on the tree move the base mean by about 20 ps.
+- A macro on ``core_clk`` may also take a drive buffer of its own beside the
+  root buffer, with a long wire from there. Which tree nets lie early and
+  near a macro changes with every placement, and on the RTL after run 06 no
+  net of the first levels reached the banks in time, which left them 7 to
+  22 ps late. The drive buffer is kept only where it comes nearest the
+  target, which so far has been the stitch memory in the far corner.
 - The stage aims 12 ps earlier than the target (``macro_clock_bias``),
   because the routed wires make the macro pins about that much later against
   the registers than the placement estimate does (run 05).
 - Tree nets that drive no register, and the macro buffers' nets, are routed
   on M6 and M7.
+- On the routed design the ECO stage extracts every net and gives a macro
+  more than 4 ps off its target the size of clock buffer that brings it
+  nearest, and routes that buffer's nets again. The flow's extraction with
+  the platform's cut resistance reads the macro offsets within about 1 ps of
+  the sign-off, where the placement estimate was off by up to 16 ps.
 - ``scripts/check_clocks.py`` holds the routed layout to the schedule with
   the sign-off's parasitics (``make signoff``).

@@ -82,18 +82,7 @@ proc driver_arrival {net} {
 }
 
 # BASE GROUP
-# Mean late latency at SS of the core_clk registers, macros and clock gates left out.
-proc mean_latency {pins} {
-  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-set base_pins {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set inst [get_property $pin instance]
-  if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
-  lappend base_pins $pin
-}
+set base_pins [base_group_pins]
 set base_times [lmap pin $base_pins { get_property $pin arrival_max_rise }]
 puts [format "cts: core_clk base group %d sinks, late latency at SS %.1f to %.1f, mean %.1f ps" [llength $base_times] \
   [tcl::mathfunc::min {*}$base_times] [tcl::mathfunc::max {*}$base_times] [mean_latency $base_pins]]
@@ -102,9 +91,11 @@ puts [format "cts: core_clk base group %d sinks, late latency at SS %.1f to %.1f
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the tree net whose arrival, with the
 # wire and the buffer, comes nearest the target. The 25 fF macro pin then hangs on a short wire, and the long
 # wire carries only a buffer input. Nets of the root are left alone, since a long wire there would slow the whole
-# tree. The wire is first priced at 0.2 ps/um and then as measured, for up to eight tries, in two rounds, since
-# the taps move the base group a little. The targets allow for the routed wires, which make the macro pins
-# later against the registers than the placement estimate does.
+# tree; a macro on core_clk may instead take a drive buffer of its own beside the root buffer, which reaches it
+# earlier than the first levels do where the tree has no early net near it. The wire is first priced at
+# 0.2 ps/um and then as measured, for up to eight tries, in two rounds, since the taps move the base group a
+# little. The targets allow for the routed wires, which make the macro pins later against the registers than the
+# placement estimate does.
 proc tap_candidates {root x y} {
   set dbu [[ord::get_db_block] getDefUnits]
   set candidates {}
@@ -123,10 +114,16 @@ proc tap_candidates {root x y} {
 }
 
 # Tries taps for one macro's buffer and leaves it on the best; returns {net arrival_at_pin tap_arrival}.
-proc hang_macro {name buffer root target} {
+proc hang_macro {name buffer root target {drive ""}} {
   set pin [[[ord::get_db_block] findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set candidates [tap_candidates $root $x $y]
+  if {$drive ne ""} {
+    lassign [[$drive findITerm Y] getAvgXY] found driver_x driver_y
+    set dbu [[ord::get_db_block] getDefUnits]
+    set feed [[$drive findITerm Y] getNet]
+    lappend candidates [list $feed [driver_arrival $feed] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+  }
   set wire_ps_per_um 0.2
   set best {}
   set tried {}
@@ -154,17 +151,20 @@ proc hang_macro {name buffer root target} {
   return $best
 }
 
-# Offset of each macro's group from the base group's mean.
 set macro_offsets {}
 dict for {name root} $macro_roots {
-  set master [[[$block findInst $name] getMaster] getName]
-  foreach {group offset sinks} $skew_groups {
-    if {[dict exists $sinks masters] && $master in [dict get $sinks masters]} { dict set macro_offsets $name $offset }
-  }
-  if {![dict exists $macro_offsets $name]} { error "cts: macro $name ($master) is in no group of the skew schedule" }
+  dict set macro_offsets $name [macro_offset [[[$block findInst $name] getMaster] getName]]
+}
+# The net that the core_clk root buffer drives, and the buffer's place, for the drive buffers.
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set root_buffer [$iterm getInst]
+  set root_buffer_net [[$root_buffer findITerm Y] getNet]
+  set root_buffer_location [$root_buffer getLocation]
 }
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
+set macro_drives {}
 set index 0
 dict for {name root} $macro_roots {
   set pin [[$block findInst $name] findITerm clk]
@@ -177,6 +177,16 @@ dict for {name root} $macro_roots {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set macro_buffers $name $buffer
+  if {$root eq "core_clk"} {
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster $macro_drive_buffer] "sram_clock_drive_$index"]
+    set feed_net [odb::dbNet_create $block "sram_clock_feed_$index"]
+    $feed_net setSigType CLOCK
+    [$drive findITerm A] connect $root_buffer_net
+    [$drive findITerm Y] connect $feed_net
+    $drive setLocation {*}$root_buffer_location
+    $drive setPlacementStatus PLACED
+    dict set macro_drives $name $drive
+  }
   incr index
 }
 detailed_placement
@@ -202,10 +212,20 @@ for {set round 0} {$round < 2} {incr round} {
     set target [expr {$base_mean + [dict get $macro_offsets $name] - $macro_clock_bias}]
     set buffer [dict get $macro_buffers $name]
     $buffer swapMaster [[ord::get_db] findMaster $macro_clock_buffer]
-    dict set taps $name [hang_macro $name $buffer $root $target]
+    set drive [expr {[dict exists $macro_drives $name] ? [dict get $macro_drives $name] : ""}]
+    dict set taps $name [hang_macro $name $buffer $root $target $drive]
     trim_buffer $name $buffer $target
   }
 }
+
+# Drive buffers that no macro took go.
+dict for {name drive} $macro_drives {
+  set feed [[$drive findITerm Y] getNet]
+  if {[lindex [dict get $taps $name] 0] eq $feed} continue
+  odb::dbInst_destroy $drive
+  odb::dbNet_destroy $feed
+}
+detailed_placement
 estimate_parasitics -placement
 set base_mean [mean_latency $base_pins]
 set table [open $::env(REPORT_DIR)/cts_macro_taps.tsv w]

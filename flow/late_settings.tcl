@@ -23,6 +23,7 @@ set clock_cluster_size 32
 set clock_cluster_diameter 50    ;# um
 set clock_trunk_layers M6-M7
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_drive_buffer BUFx12_ASAP7_75t_L
 set macro_clock_bias 12          ;# ps; the routed layout reads the macro pins this much later against the registers
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 

@@ -27,6 +27,32 @@ proc routed_parasitics {{for_timing 1}} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}[expr {$for_timing ? "-for_timing" : ""}]
 }
 
+# CORE_CLK GROUPS
+# The base group is every core_clk register clock pin, macros and clock gates left out.
+proc base_group_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Mean late latency at SS.
+proc mean_latency {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Offset of a macro master's group from the base group's mean, from the skew schedule.
+proc macro_offset {master} {
+  foreach {group offset sinks} $::skew_groups {
+    if {[dict exists $sinks masters] && $master in [dict get $sinks masters]} { return $offset }
+  }
+  error "macro master $master is in no group of the skew schedule"
+}
+
 # FIGURES
 # Cells, area and SLVT share without taps, fillers and macros, and the worst slack of each check at each corner.
 proc count_cells {} {
