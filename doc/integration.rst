@@ -93,3 +93,12 @@ Scan has 32 chains of at most 800 flops, each inside one clock domain. In
 shift mode every clock port carries a 100 MHz clock, with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` also bypasses the reset synchronizers, so
 the tester drives each reset directly.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b8c48cd, the last change of ``rtl/``. The
+testbench's ten runs pass on it, coverage reaches the 90% bar, and the flow
+takes it to a routed layout. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded in ``runs/``. Tests, constraints
+and the flow may still change.
