@@ -127,8 +127,10 @@ def noise_and_palette(width, height, seed):
 def recalled_slice_starts(picture, slice_width):
     """A picture whose slices each open with three colours that come back.
 
-    Pixels 9 to 11 of each slice repeat pixel 0, so the encoder codes them
-    from the history through the entry that the line's first pixel made.
+    Pixels 3 to 5 are black, which the encoder finds in the history behind
+    the entries of pixels 0 to 2, where the line start cleared it. Pixels 9
+    to 11 repeat pixel 0, which the encoder codes from the history through
+    the entry that the line's first pixel made.
     """
     opening = [(200, 40, 40), (40, 200, 40), (40, 40, 200)]
 
@@ -138,6 +140,7 @@ def recalled_slice_starts(picture, slice_width):
             for start in range(0, width, slice_width):
                 if start + 12 <= width:
                     row[start:start + 3] = opening
+                    row[start + 3:start + 6] = [(0, 0, 0)] * 3
                     row[start + 9:start + 12] = [opening[0]] * 3
         return rows
     return make
