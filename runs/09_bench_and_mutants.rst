@@ -67,11 +67,14 @@ Survivors of the all-modules draw, and what was done:
      - change
      - action
    * - ``reasm_ctrl.sv:365``
-     - a free slot's state bit inverted, so it looks complete with the all-zero key
-     - ``sh2`` now takes stream 0 across frame 0xFFFF to frame 0, whose row 0 is that key
+     - slot 18's state bit inverted, so it stays taken
+     - open: stream 0 now crosses frame 0 in ``sh2`` and ``faults``, which did
+       not catch it, since slot keys have no reset; only a case that needs 19
+       or more slots at once can show it
    * - ``pixel_recon.sv:279``
-     - the history front skipped on the first pixel of an engine 1 line
-     - every ``sh2`` slice now starts with three black pixels, coded from the history
+     - history entry 1 after a line's first pixel holds the a-value instead of zero
+     - caught now: every ``sh2`` slice opens with three colours and then three
+       black pixels, which a history group takes from the cleared entries
    * - ``csi2_tx.sv:466``
      - a stored frame number bit stuck at 1
      - open: the stored number is used only when a frame is closed outside a line
@@ -92,6 +95,8 @@ Survivors of the all-modules draw, and what was done:
      - open: the protocol cases show it in the unit test, and the top-level
        cases keep every fragment 1 us away from its row's due time
 
-The two test changes were made after this draw and have not been rerun at the
-time of writing. The mutants item stays in ``signoff/pending`` with its
-figure.
+The two test changes were rerun on the mutant build of the second draw: the
+history mutant now fails ``sh2`` at slice 1's pixel 3 (``byte 2889 is 80,
+expected 00``), while the slot mutant still passes. That makes 23 of 30 by
+our count, short of the 26 needed, so the mutants item stays in
+``signoff/pending`` with the figure of the last whole draw (22 of 30).
