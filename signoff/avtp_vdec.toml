@@ -148,7 +148,7 @@ reason = "FIFO words, read only at addresses that the synchronized Gray write po
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_status.hold_level", "u_rx_status.g_events.hold_event", "u_core_status.hold_level", "u_core_status.g_events.hold_event", "u_ppi_status.hold_level", "u_ppi_status.g_events.hold_event"]
+from = ["u_rx_status.hold_level", "u_rx_status.g_events.hold_event", "u_core_status.hold_level", "u_core_status.g_events.hold_event", "u_ppi_status.hold_level"]
 reason = "counter and status blocks held while the synchronized request is up, captured on it"
 
 [[crossing]]
@@ -156,10 +156,14 @@ scheme = "qualified"
 from = ["u_apb_regs.reg_slice_width", "u_apb_regs.reg_slice_height", "u_apb_regs.reg_rows", "u_apb_regs.reg_rc_target", "u_apb_regs.reg_line_period", "u_apb_regs.reg_frag_bytes", "u_apb_regs.reg_fill_rgb", "u_apb_regs.reg_chunk_bytes", "u_apb_regs.reg_stream_id", "u_apb_regs.reg_stream_enable"]
 reason = "configuration, written only while every domain is stopped and loaded into each domain's shadow on the synchronized enable's rise"
 
+# Each port reset is asserted at once in its own domain, through the clear of
+# its reset_sync's second stage, and the domain's registers take it as a
+# synchronous reset held for the 200 ns minimum; partner domains see it only
+# through the sync_cell entries above.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["apb_rst_n", "core_rst_n", "ppi_rst_n", "rx_rst_n"]
-reason = "the reset ports, which reach their domains' registers through reset_sync and the other domains through sync_cell"
+reason = "asynchronous assertion of each domain's own reset through its reset_sync, by design; release is synchronized"
 
 # SCAN
 [[inserted]]
