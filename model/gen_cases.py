@@ -179,7 +179,7 @@ def burst_ns(fragment_count, fragment_bytes):
 def case_workload(root):
     config = Config(STREAM_IDS, 0xF, 960, 4, 1, 960, 320, 22, 0x298DF0, 0x204060)
     pictures_by_stream = [pictures.mixed, pictures.edges, pictures.palette, pictures.gradient]
-    first_frames = [0x0010, 0x2345, 0x7FFE, 0xFFFF]
+    first_frames = [0x0010, 0x2345, 0x3FFE, 0xFFFF]
     cameras = [Camera(config, s, STREAM_IDS[s], first_frames[s], pictures_by_stream[s], 100 + s)
                for s in range(4)]
     run_rows = 8
@@ -195,11 +195,11 @@ def case_workload(root):
 Four phase-aligned streams at SLICE_HEIGHT 1 and 1920 pixels a line, paced at
 61.2 frames/s. Each row period carries the 24 fragments of the four streams'
 rows in random order, and each row is presented about 3 us after its last
-fragment. Eight rows make two frames of every stream. Stream 3 numbers its
-frames across 0xFFFF. From 1 us after the last row's presentation time the
-testbench holds the gPTP time, so no further row comes due, no fill line is
-expected and any one fails the run.
-The throughput window starts at the due time of the second row.
+fragment. Eight rows make two frames of every stream. Stream 2 numbers its
+frames across 0x3FFF and stream 3 across 0xFFFF. From 1 us after the last
+row's presentation time the testbench holds the gPTP time, so no further row
+comes due, no fill line is expected and any one fails the run. The
+throughput window starts at the due time of the second row.
 """, config, schedule.build(), hold_ns=10000, window_from_row=1,
         until_ns=stamps[run_rows - 1] + 1000, margin_ns=2000,
         ptp_hold_ns=int(stamps[run_rows - 1]) + 1000)
