@@ -90,23 +90,25 @@ Testbench runs are named by their plusarg (``test=...``), see *Testbench*.
      - minor
      - The macro group's target is L minus 115 ps at SS, and the hold
        buffers still needed at the macro inputs count in the hold figure.
-     - FF hold report at the macro input pins after clock tree synthesis
-       (open: the flow has not reached the tree yet)
+     - FF hold at the macro input pins after the tree (runs 06 and 10: no
+       hold buffer at a macro input, worst slack +42.6 ps)
    * - R9
      - A read-capture group at L + 80 ps reaches 352 ps with the late derate,
        over the 350 ps cap, and scan hops into it miss hold at FF.
      - minor
      - The group is dropped. A further group is added only where a placed
        path needs it.
-     - SS latency report at every core_clk sink (open: after the tree)
+     - SS latency at every core_clk sink under the committed constraints
+       (run 10: latest sink 305.7 ps) and the read paths' slack (run 06:
+       +680 ps or more)
    * - R10
      - With R0 and MY only, the north macros' clock pins face the north edge,
        up to 260 um of route from the root.
      - minor
      - R0, MY, MX and R180 are allowed, each clock pin faces the middle of the
        die, and the trunk runs on M6 and M7.
-     - the floorplan check in CI (orientation), and the tree's latency report
-       at the nine macro clock pins (open: after the tree)
+     - the floorplan check in CI (orientation), and the latency at the nine
+       macro clock pins against their targets (runs 06 and 10)
    * - S1
      - A camera that restarts its frame numbers is behind the release pointer
        for good, so all its fragments are late.
