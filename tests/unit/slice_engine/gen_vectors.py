@@ -133,7 +133,7 @@ def write(lines, path, options):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--output", type=Path, default=Path(__file__).with_name("vectors.txt"))
+    parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parents[2] / "cases" / "unit_slice_engine" / "vectors.txt")
     parser.add_argument("--encoder", choices=["own", "model"], default="own",
                         help="code the lines with line_codec or with the reference model in model/")
     args = parser.parse_args()

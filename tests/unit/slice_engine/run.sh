@@ -17,5 +17,5 @@ verilator --binary --timing -j 2 --top-module tb_slice_engine \
 # lines from the test's own encoder, then lines from the reference model's encoder
 for vectors in vectors.txt vectors_model.txt; do
   echo "$vectors"
-  "$work/obj/tb_slice_engine" +verilator+error+limit+100 +vectors="$here/$vectors" "$@"
+  "$work/obj/tb_slice_engine" +verilator+error+limit+100 +vectors="$root/tests/cases/unit_slice_engine/$vectors" "$@"
 done
