@@ -106,7 +106,7 @@ var
   sched_expect: pos_t;
   sched_frame_start: boolean;
 
--- HELPERS
+-- FUNCTIONS
 function frame_of(p: pos_t): frame_t;
 begin
   return p / ROWS;

@@ -67,7 +67,7 @@ var
   sched_expect: pos_t;
   sched_frame_start: boolean;     -- the output expects a row 0 next
 
--- HELPERS
+-- FUNCTIONS
 function row_of(p: pos_t): 0..ROWS-1;
 begin
   return p % ROWS;
