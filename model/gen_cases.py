@@ -424,6 +424,56 @@ line may then be cut or missing. The counters are not checked.
         counters_checked=False)
 
 
+def case_slots(root):
+    config = Config(STREAM_IDS, 0xF, 240, 3, 2, 256, 128, 12, period_register(24000), 0x40C020)
+    pictures_by_stream = [pictures.edges, pictures.gradient, pictures.mixed, pictures.palette]
+    first_frames = [0x0700, 0x1234, 0x8000, 0xFFFE]
+    cameras = [Camera(config, s, STREAM_IDS[s], first_frames[s], pictures_by_stream[s], 700 + s)
+               for s in range(4)]
+    run_rows = 6
+    period = config.line_period / 256
+    rng = seeded("slots")
+    schedule = Schedule()
+    starts = [TRAFFIC_START_NS + n * period for n in range(run_rows)]
+    # Each row period sends first the fragment at offset 0 of every chunk (each takes a
+    # slot), then the other fragments. A row is presented in the middle of a fragment
+    # near the middle of the second burst of the next row period.
+    middles = []
+    bursts = []
+    for n in range(run_rows):
+        fragments = []
+        for camera in cameras:
+            frame, row = camera.position(n)
+            fragments += camera.row_fragments(frame, row, 0)
+        bursts.append(fragments)
+    for n, fragments in enumerate(bursts):
+        first = [f for f in fragments if f.offset == 0]
+        rest = [f for f in fragments if f.offset != 0]
+        middle = schedule.burst(starts[n], first, rng)
+        end = schedule.burst(middle, rest, rng)
+        # half a fragment on from the middle of the burst, which is a fragment's start
+        middles.append((middle + end) / 2 + 80)
+    stamps = [int(round(middles[n + 1])) if n + 1 < run_rows else int(round(middles[n] + period))
+              for n in range(run_rows)]
+    for n, fragments in enumerate(bursts):
+        for fragment in fragments:
+            fragment.timestamp = stamps[n]
+    return write_case(
+        root, "slots", "Full slot pool",
+        """
+Four streams at SLICE_HEIGHT 2 with 256-byte chunks, so the buffer has 32
+slots, the least that the enable rule allows for four streams of two-line
+slice rows. Each row is presented about one row period after it was sent, so
+while a row waits for its time the next row of every stream is received, and
+at the end of the first burst of every row period all 32 slots hold a chunk:
+the last chunk to take a slot takes the last free one. Each row period first
+sends the fragment at offset 0 of every chunk and then the second fragment of
+each, and every stream's row comes due in the middle of that second burst, so
+four rows are decided while a fragment of the next row is open. Two fill rows
+and a frame end close each stream after the traffic.
+""", config, schedule.build(), hold_ns=12000)
+
+
 CASES = {
     "workload": case_workload,
     "sh2": case_sh2,
@@ -431,6 +481,7 @@ CASES = {
     "faults": case_faults,
     "restart": case_restart,
     "traffic": case_traffic,
+    "slots": case_slots,
 }
 
 

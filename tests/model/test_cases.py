@@ -100,3 +100,52 @@ def test_codec_case_coverage():
             previous = group.sizes
     assert seen_q == set(range(8))
     assert history and up and down and with_above
+
+
+def read_frame_spans(folder):
+    """(first beat time, end of the last beat, frame bytes) of every frame in rx.hex."""
+    spans = []
+    current = bytearray()
+    start = None
+    beats = 0
+    with open(os.path.join(folder, "rx.hex")) as handle:
+        for line in handle:
+            if line.strip() == "f" * 27:
+                break
+            value = int(line, 16)
+            if start is None:
+                start = value >> 76
+            keep = (value >> 64) & 0xFF
+            current += (value & ((1 << 64) - 1)).to_bytes(8, "little")[:bin(keep).count("1")]
+            beats += 1
+            if (value >> 72) & 1:
+                spans.append((start, start + beats * avtp.BEAT_NS, bytes(current)))
+                current = bytearray()
+                start = None
+                beats = 0
+    return spans
+
+
+def test_slots_case_decides_rows_while_a_fragment_is_open():
+    # every row but the last is presented at least 40 ns inside a frame on the link
+    spans = read_frame_spans(os.path.join(CASES, "slots"))
+    stamps = sorted({avtp.parse(data)["timestamp"] for _, _, data in spans})
+    assert len(stamps) == 6
+    for stamp in stamps[:-1]:
+        assert any(begin + 40 < stamp < end - 40 for begin, end, _ in spans)
+
+
+def test_slots_case_fills_the_pool(tmp_path, monkeypatch):
+    from model import reassembly
+    peak = []
+    fragment = reassembly.Model.fragment
+
+    def counting(self, time, stream_index, fields):
+        result = fragment(self, time, stream_index, fields)
+        peak.append(sum(slot.state != reassembly.FREE for slot in self.slots))
+        return result
+
+    monkeypatch.setattr(reassembly.Model, "fragment", counting)
+    summary = gen_cases.case_slots(str(tmp_path))
+    assert max(peak) == 32
+    assert summary["counters"]["no_slot"] == 0
