@@ -94,6 +94,7 @@
       "+test=codec",
       "+test=faults",
       "+test=restart",
+      "+test=slots",
       "+test=regs +case=traffic",
       "+test=disable +case=traffic",
       "+test=resets +case=traffic",

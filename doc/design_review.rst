@@ -28,6 +28,8 @@ Testbench runs are named by their plusarg (``test=...``), see *Testbench*.
        2 x streams x engines x slice height. Four streams run at slice
        height 1 (16 slots of 960 bytes).
      - ``test=workload`` (zero drops and fill lines), ``test=sh2``,
+       ``test=slots`` (four streams at slice height 2 on the 32 slots that
+       the rule allows, every slot taken once a row period, no drop),
        ``test=regs`` (slot rule refused), the Murphi message model at two
        rows a stream
    * - R2

@@ -376,8 +376,9 @@ No port takes a transfer while the logic behind it is in reset.
      - its own domain
      - partner domains
    * - ``rx_rst_n``
-     - beats are ignored; after release the next valid beat is taken as a
-       frame start
+     - beats are ignored, and so are beats sampled on the first two rising
+       ``rx_clk`` edges after ``rx_rst_n`` rises; from the third edge on, the
+       next valid beat is taken as a frame start
      - core discards a fragment in progress (nothing committed) and empties
        the rx FIFO; rx counts as stopped for disable
    * - ``core_rst_n``

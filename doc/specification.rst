@@ -493,7 +493,9 @@ Resets
 ~~~~~~
 
 Each domain has an active-low reset port. Its own domain sees it asserted at
-once and released through a ``reset_sync``. Other registers use a synchronous
+once and released through a ``reset_sync``: the domain's registers are held
+in reset through the first two rising edges of its clock after the port
+rises and run from the third. Other registers use a synchronous
 reset, because the kit has no scan flop with an asynchronous reset. A partner
 domain sees another domain's reset only through a two-stage ``sync_cell`` on
 its own clock, assertion included, so no register of a running domain takes an
