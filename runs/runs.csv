@@ -7,3 +7,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 09_bench_and_mutants,bench,n/a,n/a,n/a,n/a,n/a,n/a,RTL b8c48cd; ten bench runs pass in the sign-off's build at 752 Mpixel/s; mutants 22 of 30 over all modules and 17 of 20 in control
 10_clock_trim_signoff,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,RTL b8c48cd; macro clocks trimmed on the routed design; whole sign-off with the bench: 22 passed; mutants and two crossing entries open
 11_final_signoff,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,layout of run 10; cases c055a3e; whole sign-off OPEN: 29 passed, only mutants open (24 of 30)
+12_signoff_pass,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,layout of run 10; tests d0bc884 (slots case and rx release check); whole sign-off PASS: 30 passed; mutants 27 of 30 and 19 of 20
