@@ -85,5 +85,15 @@ sign-off's own proof did not finish within its time on this design.
        apply core and ppi resets in mid-traffic and still passed with it; no
        run was written for it
 
+Hand-off views
+--------------
+
+``make views`` wrote the views from the final database of run 10, each
+corner's Liberty in a session of its own with only that corner loaded. The
+first entry of the ``irq`` clock-to-output rise table reads 354.5 ps in the
+SS view, 246.5 ps in TT and 186.0 ps in FF, so the fast view carries fast
+delays and does not hide hold at the top. The views have not been read by a
+top.
+
 Not run here: ``signoff run --release``, and a second mutant draw with
 another seed.
