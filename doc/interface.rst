@@ -390,7 +390,10 @@ No port takes a transfer while the logic behind it is in reset.
        channel, and drops tx FIFO contents
    * - ``ppi_rst_n``
      - the PPI outputs are low, channel state clears
-     - the core drops each stream's lines up to its next frame start
+     - the core drops each stream's lines up to its next frame start, and
+       with them every packet waiting in the tx FIFO, so each channel starts
+       again with the FS of a frame whose row 0 came due after the reset was
+       asserted
    * - ``apb_rst_n``
      - registers return to their reset values, so enable is 0; ``apb_pready``
        is low
