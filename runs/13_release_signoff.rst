@@ -58,8 +58,8 @@ how far the score rests on one draw::
     control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
 
 So the score over all modules rests on the draw: with the second seed it
-misses the bar by two mutants (26 needed), and control logic just meets its bar. Nothing
-was changed for this draw. Its survivors are weaknesses of the testbench,
+misses the bar by two mutants (26 needed), and control logic just meets its
+bar. Nothing was changed for this draw. Its survivors are weaknesses of the testbench,
 listed here and not tested further:
 
 .. list-table::
