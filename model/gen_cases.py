@@ -474,6 +474,50 @@ and a frame end close each stream after the traffic.
 """, config, schedule.build(), hold_ns=12000)
 
 
+def case_step(root):
+    ids = STREAM_IDS[:2] + [None, None]
+    config = Config(ids, 0x3, 480, 4, 1, 480, 160, 16, period_register(8000), 0x2080C0)
+    cameras = [Camera(config, 0, ids[0], 0x0300, pictures.gradient, 800),
+               Camera(config, 1, ids[1], 0x0C00, pictures.palette, 801)]
+    run_rows = 9
+    step_row = 5
+    period = config.line_period / 256
+    rng = seeded("step")
+    schedule = Schedule()
+    starts = [TRAFFIC_START_NS + n * period for n in range(run_rows)]
+    # Every row is presented 2 us after the next row's burst, so a row's fragments all
+    # arrive while the row before it waits; from step_row on, one period later.
+    bursts = []
+    ends = []
+    for n in range(run_rows):
+        fragments = []
+        for camera in cameras:
+            frame, row = camera.position(n)
+            fragments += camera.row_fragments(frame, row, 0)
+        bursts.append(fragments)
+        ends.append(schedule.burst(starts[n], fragments, rng))
+    stamps = []
+    for n in range(run_rows):
+        following_end = ends[n + 1] if n + 1 < run_rows else ends[n] + period
+        stamps.append(int(round(following_end + 2000 + (period if n >= step_row else 0))))
+    for n, fragments in enumerate(bursts):
+        for fragment in fragments:
+            fragment.timestamp = stamps[n]
+    return write_case(
+        root, "step", "Presentation step",
+        """
+Two streams whose rows are each presented 2 us after the next row has
+arrived, so every fragment of a row comes while the row before it waits, and
+the line timers take each row's time from the next-row stamp. From row period
+5 on, both cameras present their rows one line period later while they keep
+sending at the same times. The step is larger than the step limit, so each
+line timer jumps to the new time when it moves to row period 5 (lock lost).
+The pointers then stay a row further behind the traffic, and the rows of
+periods 7 and 8 arrive two rows ahead of their pointers, out of window, and
+go out as fill lines.
+""", config, schedule.build(), hold_ns=4000)
+
+
 CASES = {
     "workload": case_workload,
     "sh2": case_sh2,
@@ -482,6 +526,7 @@ CASES = {
     "restart": case_restart,
     "traffic": case_traffic,
     "slots": case_slots,
+    "step": case_step,
 }
 
 

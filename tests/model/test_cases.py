@@ -149,3 +149,21 @@ def test_slots_case_fills_the_pool(tmp_path, monkeypatch):
     summary = gen_cases.case_slots(str(tmp_path))
     assert max(peak) == 32
     assert summary["counters"]["no_slot"] == 0
+
+
+def test_step_case_sends_each_row_while_the_one_before_waits():
+    spans = read_frame_spans(os.path.join(CASES, "step"))
+    rows = {}
+    for _, end, data in spans:
+        fields = avtp.parse(data)
+        key = (fields["stream_id"], fields["frame"], fields["row"])
+        stamp, last = rows.get(key, (fields["timestamp"], 0))
+        rows[key] = (stamp, max(last, end))
+    for stream_id in {key[0] for key in rows}:
+        ordered = sorted((key[1] * 4 + key[2], value) for key, value in rows.items() if key[0] == stream_id)
+        stamps = [stamp for _, (stamp, _) in ordered]
+        steps = [b - a for a, b in zip(stamps, stamps[1:])]
+        # one step of a line period on top of the period, between periods 4 and 5
+        assert steps.count(16000) == 1 and steps.count(8000) == len(steps) - 1
+        for (_, (stamp, _)), (_, (_, last)) in zip(ordered, ordered[1:]):
+            assert last < stamp
