@@ -95,6 +95,7 @@
       "+test=faults",
       "+test=restart",
       "+test=slots",
+      "+test=step",
       "+test=regs +case=traffic",
       "+test=disable +case=traffic",
       "+test=resets +case=traffic",
