@@ -233,11 +233,11 @@ cleared slot) is used. Two fill rows and a frame end close each stream after the
 
 def case_codec(root):
     ids = STREAM_IDS[:2] + [None, None]
-    config = Config(ids, 0x3, 480, 2, 2, 1024, 256, 28, period_register(12000), 0x000000)
+    config = Config(ids, 0x3, 480, 2, 2, 1024, 64, 28, period_register(20000), 0x000000)
     cameras = [Camera(config, 0, ids[0], 0x0001, pictures.graded_noise, 300),
                Camera(config, 1, ids[1], 0x0800, pictures.noise_and_palette, 301)]
     run_rows = 6
-    burst = burst_ns(32, 256)
+    burst = burst_ns(128, 64)
     starts, stamps = row_times(TRAFFIC_START_NS, config.line_period / 256, 2500, burst, run_rows)
     rng = seeded("codec")
     schedule = Schedule()
@@ -250,7 +250,8 @@ Two streams with 1,024-byte chunks and RC_TARGET 28, so that noise fits. The
 noise amplitude steps along each line, which drives the rate control through
 every q from 0 to 7 and makes the size prefixes move both up and down. Runs of
 a few colours select the history. SLICE_HEIGHT 2 covers first lines and lines
-with a line above.
+with a line above. Each chunk travels in 16 fragments of 64 bytes, the most
+that the fragment rule allows, so every fragment index is used.
 """, config, schedule.build(), hold_ns=8000)
 
 
