@@ -370,7 +370,7 @@ fragment goes out as fill lines.
 
 def case_restart(root):
     ids = STREAM_IDS[:2] + [None, None]
-    config = Config(ids, 0x3, 480, 3, 1, 1024, 128, 22, period_register(8000), 0xFF8000)
+    config = Config(ids, 0x3, 1023, 3, 1, 1024, 128, 16, period_register(12000), 0xFF8000)
     steady = Camera(config, 0, ids[0], 0x0500, pictures.gradient, 500)
     before = Camera(config, 1, ids[1], 0x0123, pictures.edges, 501)
     after = Camera(config, 1, ids[1], 0x0000, pictures.palette, 502)
@@ -397,7 +397,9 @@ Stream 1 sends frame 0x0123 and two rows of frame 0x0124, then restarts its
 frame numbers at 0. The 16 fragments of the new frame's first row are late,
 and the 16th returns the stream to unsynchronized, which closes frame 0x0124
 with a frame end. The rest of frame 0 is out of window, and the stream is
-decoded again from frame 1. Stream 0 runs on without a break.
+decoded again from frame 1. Stream 0 runs on without a break. Slices are
+1,023 pixels wide, the widest that SLICE_WIDTH allows, so a slice takes 256
+words of the output line memory.
 """, config, schedule.build(), hold_ns=6000)
 
 
