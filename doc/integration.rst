@@ -98,7 +98,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b8c48cd, the last change of ``rtl/``. The
-testbench's runs (eleven since run 12) pass on it, coverage reaches the 90%
+testbench's runs (twelve since run 14) pass on it, coverage reaches the 90%
 bar, and the flow takes it to a routed layout. A later RTL change needs a reason from a report,
 a review or a failing test, and is recorded in ``runs/``. Tests, constraints
 and the flow may still change.
