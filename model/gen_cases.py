@@ -427,6 +427,24 @@ line may then be cut or missing. The counters are not checked.
         counters_checked=False)
 
 
+def unstamped_rows(cameras, run_rows):
+    """Every camera's fragments of each run row, their times set later."""
+    rows = []
+    for n in range(run_rows):
+        fragments = []
+        for camera in cameras:
+            frame, row = camera.position(n)
+            fragments += camera.row_fragments(frame, row, 0)
+        rows.append(fragments)
+    return rows
+
+
+def stamp_rows(rows, stamps):
+    for fragments, stamp in zip(rows, stamps):
+        for fragment in fragments:
+            fragment.timestamp = stamp
+
+
 def case_slots(root):
     config = Config(STREAM_IDS, 0xF, 240, 3, 2, 256, 128, 12, period_register(24000), 0x40C020)
     pictures_by_stream = [pictures.edges, pictures.gradient, pictures.mixed, pictures.palette]
@@ -442,13 +460,7 @@ def case_slots(root):
     # slot), then the other fragments. A row is presented in the middle of a fragment
     # near the middle of the second burst of the next row period.
     middles = []
-    bursts = []
-    for n in range(run_rows):
-        fragments = []
-        for camera in cameras:
-            frame, row = camera.position(n)
-            fragments += camera.row_fragments(frame, row, 0)
-        bursts.append(fragments)
+    bursts = unstamped_rows(cameras, run_rows)
     for n, fragments in enumerate(bursts):
         first = [f for f in fragments if f.offset == 0]
         rest = [f for f in fragments if f.offset != 0]
@@ -456,11 +468,8 @@ def case_slots(root):
         end = schedule.burst(middle, rest, rng)
         # half a fragment on from the middle of the burst, which is a fragment's start
         middles.append((middle + end) / 2 + 80)
-    stamps = [int(round(middles[n + 1])) if n + 1 < run_rows else int(round(middles[n] + period))
-              for n in range(run_rows)]
-    for n, fragments in enumerate(bursts):
-        for fragment in fragments:
-            fragment.timestamp = stamps[n]
+    stamp_rows(bursts, [int(round(middles[n + 1])) if n + 1 < run_rows else int(round(middles[n] + period))
+                        for n in range(run_rows)])
     return write_case(
         root, "slots", "Full slot pool",
         """
@@ -490,22 +499,13 @@ def case_step(root):
     starts = [TRAFFIC_START_NS + n * period for n in range(run_rows)]
     # Every row is presented 2 us after the next row's burst, so a row's fragments all
     # arrive while the row before it waits; from step_row on, one period later.
-    bursts = []
-    ends = []
-    for n in range(run_rows):
-        fragments = []
-        for camera in cameras:
-            frame, row = camera.position(n)
-            fragments += camera.row_fragments(frame, row, 0)
-        bursts.append(fragments)
-        ends.append(schedule.burst(starts[n], fragments, rng))
+    bursts = unstamped_rows(cameras, run_rows)
+    ends = [schedule.burst(starts[n], fragments, rng) for n, fragments in enumerate(bursts)]
     stamps = []
     for n in range(run_rows):
         following_end = ends[n + 1] if n + 1 < run_rows else ends[n] + period
         stamps.append(int(round(following_end + 2000 + (period if n >= step_row else 0))))
-    for n, fragments in enumerate(bursts):
-        for fragment in fragments:
-            fragment.timestamp = stamps[n]
+    stamp_rows(bursts, stamps)
     return write_case(
         root, "step", "Presentation step",
         """
