@@ -77,3 +77,14 @@ weaknesses in run 13's record: ``status_sync.sv:102``, ``clock_gate.sv:9``,
 ``sram_256x128.sv:11`` and ``reasm_ctrl.sv:644`` over all modules, and
 ``avtp_rx.sv:309``, ``substream_lane.sv:381``, ``line_stitch.sv:309`` and
 ``csi2_tx.sv:302`` in control logic. No other seed was drawn.
+
+CI
+--
+
+A CI trial in a fresh clone of commit 602435b (``.ci/run`` with an empty
+environment but for the tool paths, which runs ``make ci``) passed in 14
+minutes: the model tests (78), the unit testbenches, the four-state check,
+``--only lock,design,bench,coverage,mutants`` (27 of 30 and 20 of 20), and the
+flow through placement with its checks. Commit 602435b changes only the case
+generator's code after run 14; the model tests regenerate every case and
+found each committed file unchanged.
