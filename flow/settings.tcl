@@ -45,7 +45,7 @@ set core_utilization 0.54        ;# cells and macros over the core, at synthesis
 set core_aspect 1.15             ;# width over height, at most 1.3
 set core_min_height 178.2        ;# two bank rows of 84 um and the clock-pin gap between them
 set core_min_width 190.08        ;# west logic, bank block, line-buffer pair and stitch memory with 14 um rows between
-set core_outline {}              ;# frozen core {width height} in um; empty while it follows synthesis
+set core_outline {216.00 187.92}  ;# frozen at RTL freeze, from the 54% starting utilization of the frozen netlist
 set core_margin 2.16             ;# die edge to core, eight rows
 set macro_halo 1.08              ;# standard-cell keep-out around every macro
 set bank_west_offset 30.0        ;# room west of the banks for the listener and the rx FIFO

@@ -166,6 +166,9 @@ def check_floorplan(layout, settings, masters, netlist_area, out):
              f"utilization at synthesis {at_synthesis:.3f} (target {target})")
     out.check(abs(target - 0.54) < 1e-9, f"utilization setting {target} is not the planned 0.54")
     if settings["core_outline"].strip():
+        frozen = [float(value) for value in settings["core_outline"].split()]
+        out.check(abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                  f"core {width:.2f} x {height:.2f} um is not the frozen outline {frozen[0]:.2f} x {frozen[1]:.2f} um")
         out.check(abs(at_synthesis - target) <= 0.04,
                   f"utilization at synthesis {at_synthesis:.3f} has left the frozen outline's {target} by over 0.04")
     elif bound_by_size:
