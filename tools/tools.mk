@@ -3,6 +3,7 @@
 THREADS := 8
 
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_UNITS = gatesyn tools/synth_units.tcl
 ELABORATE = gatesyn elab --keep-hier --threads $(THREADS)
 REFERENCE = gatesyn ref --threads $(THREADS)
 LAYOUT = laypnr -exit
