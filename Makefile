@@ -209,3 +209,4 @@ clean-flow:
 # MODELS AND PROJECT CHECKS
 include model/murphi/model.mk
 -include scripts/checks.mk
+include scripts/figures.mk

@@ -1,0 +1,29 @@
+# DOCUMENT FIGURES
+# The tables under doc/generated, from one sign-off run's folder (its report and parasitics), the final layout and
+# a synthesis with every module kept. RUN names the run in the tables.
+FIGURE_DIR := $(BUILD)/figures
+FIGURE_THREADS := 2
+FIGURE_DATABASE ?= $(STAGE_DIR)/final.odb
+FIGURE_NETLIST ?= $(SYNTH_DIR)/netlist.v
+RUN ?= $(notdir $(SIGNOFF_DIR))
+FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
+  $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST)
+
+.PHONY: figures
+figures:
+	@for input in $(FIGURE_INPUTS); do test -s $$input || { echo "figures: FAIL no input at $$input"; exit 1; }; done
+	rm -rf $(FIGURE_DIR)
+	mkdir -p $(FIGURE_DIR)/units $(FIGURE_DIR)/layout
+
+	UNITS_OUT=$(FIGURE_DIR)/units THREADS=$(FIGURE_THREADS) SYNTH_SOURCES="$(RTL_SOURCES)" $(SYNTHESIZE_UNITS) \
+	  > $(FIGURE_DIR)/units/synth.log 2>&1 || { tail -20 $(FIGURE_DIR)/units/synth.log; exit 1; }
+
+	for corner in ss ff; do \
+	  FIGURE_CORNER=$$corner FIGURE_DIR=$(FIGURE_DIR)/layout FIGURE_THREADS=$(FIGURE_THREADS) DATABASE=$(FIGURE_DATABASE) \
+	    SPEF=$(SIGNOFF_DIR)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(LAYOUT) scripts/figures/clock_tree.tcl \
+	    > $(FIGURE_DIR)/layout/$$corner.log 2>&1 || { tail -20 $(FIGURE_DIR)/layout/$$corner.log; exit 1; }; \
+	done
+
+	python3 scripts/figures/write_tables.py --run $(RUN) --signoff $(SIGNOFF_DIR) --figures $(FIGURE_DIR)/layout \
+	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
+	  --schedule flow/skew_schedule.tcl --settings flow/settings.tcl flow/late_settings.tcl --out doc/generated
