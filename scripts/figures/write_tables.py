@@ -276,7 +276,7 @@ def hold_lines(run, figure_dir, share_limit):
     lines += table("Hold buffers", ["figure", "value"], [
         ["buffers", f"{count(len(rows))} ({', '.join(f'{count(n)} ``{m}``' for m, n in sorted(masters.items()))})"],
         ["buffer area", f"{area:.1f} um2"],
-        ["standard cells, taps and fillers left out", f"{count(int(cells['standard_cells']))}, "
+        ["standard cells (taps and fillers left out)", f"{count(int(cells['standard_cells']))}, "
                                                       f"{cells['standard_cell_area_um2']:,.1f} um2"],
         ["share of the standard-cell area", f"{100 * share:.2f}% (budget {100 * share_limit:.0f}%)"],
     ])
