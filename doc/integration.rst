@@ -34,8 +34,19 @@ Clocks and balancing
 
 The top balances the MAC, the CSI-2 controller and this block to one
 ``core_clk`` latency. The figure we hand over is the mean ``core_clk`` latency
-at the port registers, at SS and FF. It is not available yet, because the flow
-has not built the clock tree (see the README's table of open items).
+at the port registers, at SS and FF.
+
+The port registers of a clock are those that capture one of its data inputs or
+launch one of its data outputs in functional mode. For ``core_clk`` they are
+the 32 registers behind ``ptp_time_ns``. For ``apb_clk`` they include every
+register that an APB write loads or an APB read returns, which is why that
+clock has so many. Clock, reset and scan ports are left out, because they carry
+no budget against a clock edge. Each latency is taken midway between the early
+and the late arrival with the SDC's derates, the same point from which the port
+budgets below count. The table is written by ``make figures`` from the sign-off
+run that it names, with that run's own parasitics, one corner a session.
+
+.. include:: generated/latency.rst
 
 Port budgets
 ------------

@@ -130,6 +130,45 @@ netlist would give less, the least sizes hold and the utilization falls below
 54%. Once the RTL is frozen, ``core_outline`` fixes the outline and the
 floorplan check allows the utilization to move by 4 points around it.
 
+Measured size
+~~~~~~~~~~~~~
+
+The plan counted on 50,000 instances, and the sign-off's ceiling of 100,000
+cells is twice that. The first synthesis of the full RTL with two engines
+(run 03) gave 81,140 cells and 19,629 registers, 1.6 times the plan, and the
+core above was sized from it. The frozen RTL gives 81,790 standard cells and
+19,677 registers in the flat netlist that is laid out, with 11,994 um2 of
+standard cells beside the 9,831 um2 of macros, which is 53.8% of the frozen
+outline.
+
+The flat netlist keeps the RTL's names only on its registers, so the rest of
+its cells cannot be put into units by name. The table below therefore comes
+from a second synthesis of the same RTL in which every module is kept but
+logic is still optimised over the module borders (``make figures``). That
+netlist is 0.4% smaller than the flat one and has the same registers. The
+second table says what each cell count in the run records and the sign-off
+report counts. Registers are flip-flops alone, without the two clock gates and
+the macros.
+
+.. include:: generated/area.rst
+
+The registers sit where the function needs state that a macro cannot hold:
+
+- The 16 KB reassembly buffer is the four 256x128 macros of
+  ``u_reasm_buffer``. Its flops are the bank address, write data and read data
+  registers beside the macro pins.
+- The slot table of 32 slots, the release pointers and the fragment placement
+  are flops in ``u_reasm_ctrl``, because every slot is looked up in parallel.
+- The rx FIFO (8 entries of 130 bits) and the tx FIFO cross clocks and are too
+  small for a macro, so they are flops, as are the rings and balance FIFOs of
+  the two demultiplexer lanes.
+- In each engine the line above is in the two 256x64 macros, while the
+  indexed-colour history (31 stored pixels of 26 bits) and the line buffer's
+  read-ahead pairs are flops. The stitch memory is the fifth 256x128 macro,
+  under ``u_line_stitch``.
+- The media clock's per-stream line timers and the row queue of
+  ``u_row_sched`` are flops.
+
 Macros
 ~~~~~~
 
@@ -423,6 +462,31 @@ none is added. KLayout merges the final DEF with the cells' layouts through
 the platform's layer map (``flow/gds.py``). The SRAM macros have no layout and
 stay black boxes, and the port shapes are copied from the pin datatype to the
 drawn metal.
+
+Hold buffers
+------------
+
+Hold repair (``repair_timing -hold`` in the ``cts`` and ``global_route``
+stages, ``repair_routed_timing`` in ``eco`` and ``eco_shift``) names every
+buffer that it inserts ``hold`` and a number, and no other step of the flow
+uses that name, so the hold buffers are found by name in the final database.
+``make figures`` counts them at FF and puts each on the worst functional hold
+path at FF through its output. The class is taken in this order: a path that
+ends at a macro input, one that ends at a scan input or starts at
+``scan_in``, one from an input port, one to an output port, one between two
+clocks, and otherwise a path inside one clock. Buffers behind a scan input
+have no timed path, because functional mode holds those ports at 0, and they
+are followed on the wires to the flop they feed.
+
+.. include:: generated/hold_buffers.rst
+
+Most hold buffers sit on the scan hops, where a QN drives the next SI with no
+logic between them. The timer checks hold at SI in functional mode too, so the
+hold repair of the functional stages pads these hops as well as the shift ECO
+does. The next group are the input ports, whose minimum input delay of 0
+counts from the mean clock arrival, so a register that is clocked later than
+the mean needs its input delayed by the difference. No buffer is at a macro
+input, since the early macro clocks of the skew schedule cover hold there.
 
 Project checks
 --------------

@@ -1,7 +1,7 @@
 core_clk skew schedule
 ======================
 
-``core_clk`` clocks about 16,240 registers, two engine clock gates and the nine
+``core_clk`` clocks 16,290 registers, two engine clock gates and the nine
 SRAM macros. The registers form the base group, which the tree builder
 balances. The macros are clocked early on purpose, because their read data
 comes 240 ps after the clock at SS (218 ps in the typical view plus the 10%
@@ -49,9 +49,9 @@ clusters of 32 sinks within 50 um and clock wires priced on M5, the tree
 reaches the farthest register of this 216 x 188 um core through five to seven
 levels, and the engine branches add a clock gate. The placed design gives
 266 to 286 ps before the macros are hung on the tree, and the routed layout
-265 to 291 ps (mean 277 ps, skew 26 ps) with the sign-off's parasitics. We keep the tree as built
-and hold it to the 350 ps ceiling and the 80 ps skew, since a further 40 ps
-would cost a level of larger buffers and gains no path. The macro targets
+lies later again (see Achieved latencies). We keep the tree as built and hold
+it to the 350 ps ceiling and the 80 ps skew, since a further 40 ps would cost a
+level of larger buffers and gains no path. The macro targets
 follow the base mean, not the planned 250 ps.
 
 sram group
@@ -102,6 +102,27 @@ and no further group is scheduled. A later group would be added
 to ``skew_groups`` with its instances and built by ``insert_buffer
 -load_pins`` on its leaf nets, since the tree builder ignores
 ``set_clock_latency`` on pins.
+
+Achieved latencies
+------------------
+
+The tables below are written by ``make figures`` from the sign-off run that
+they name, on the final layout with that run's SS and FF parasitics. Every
+latency is the late arrival with the SDC's derates, and every offset is
+counted from the base group's mean at the same corner.
+
+The schedule binds at SS only. The FF target is the FF base mean plus the
+same offset, and the distance to it shows how much of the offset is lost at
+FF. On this layout the base mean at FF is 0.62 of that at SS, and the macro
+offsets are 0.60 to 0.65 of theirs. That is more than the 0.56 assumed in the
+derivation above, so the macros keep a little more of their early clock at FF
+than planned.
+
+.. include:: generated/skew_schedule.rst
+
+The figures agree with the record of run 10, whose layout this is: the sram
+group at -102.2 to -111.9 ps, the line group at -74.4 to -75.1 ps, and the
+base group at 271.5 to 305.7 ps with a skew of 34.2 ps.
 
 How the flow builds it
 ----------------------
