@@ -44,8 +44,8 @@ foreach inst [get_fanin -to $data_outputs -startpoints_only -only_cells -flat] {
 # The SRAM views do not mark their cells as macros, so macros are found by the LEF class of their master.
 set block [ord::get_db_block]
 set macros {}
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
+foreach library [[ord::get_db] getLibs] {
+  foreach cell [$library getMasters] {
     if {[$cell isBlock]} { lappend macros [$cell getName] }
   }
 }
