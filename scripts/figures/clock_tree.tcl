@@ -74,7 +74,7 @@ set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+  if {![string match CORE* [$master getType]] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
   incr cells
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
 }

@@ -437,7 +437,7 @@ def area_lines(run, units_dir, top, flat_netlist, signoff):
          f"the same without its {count(buffers)} buffers and {count(ties)} tie cells"],
         ["synthesis by unit", count(grand[0]), count(grand[1]), "the table above, optimised over the borders"],
         ["sign-off ``placed_cells``", count(int(figures["placed_cells"])), "",
-         f"the final layout's cells, taps included, fillers left out ({figures['cell_area_um2']:,.1f} um2)"],
+         f"the final layout's standard cells, taps and fillers left out ({figures['cell_area_um2']:,.1f} um2)"],
     ])
     return lines
 
