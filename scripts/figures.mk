@@ -1,6 +1,6 @@
 # DOCUMENT FIGURES
 # The tables under doc/generated, from one sign-off run's folder (its report and parasitics), the final layout and
-# a synthesis with every module kept. RUN names the run in the tables.
+# a synthesis with every module kept, and the worst paths from its timing reports. RUN names the run in the tables.
 FIGURE_DIR := $(BUILD)/figures
 FIGURE_THREADS := 2
 FIGURE_DATABASE ?= $(STAGE_DIR)/final.odb
@@ -27,3 +27,4 @@ figures:
 	python3 scripts/figures/write_tables.py --run $(RUN) --signoff $(SIGNOFF_DIR) --figures $(FIGURE_DIR)/layout \
 	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
 	  --schedule flow/skew_schedule.tcl --settings flow/settings.tcl flow/late_settings.tcl --out doc/generated
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out doc/generated/worst_paths.rst
