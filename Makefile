@@ -95,20 +95,63 @@ $(GDS): $(STAGE_DIR)/final.odb flow/gds.py
 gds: $(GDS)
 
 # HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, from constraints without the driving cells.
+# The parasitics are the sign-off's own extraction, one file for each of its corners. Each corner and mode gets
+# its SDC, and each corner its Liberty, in a session of its own: with several corners loaded the fast view takes
+# the slow delays.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-views: $(GDS)
-	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/view_abstract.tcl > $(LOG_DIR)/view_abstract.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/view_abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/view_liberty.tcl > $(LOG_DIR)/view_$$corner.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/view_$$corner.log; exit 1; }; \
-	done
+VIEW_MODES := func shift
+VIEW_PARASITICS := build/signoff/views/parasitics
+view_session = VIEW_DIR=$(VIEW_DIR) $(2) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(3).log 2>&1 \
+  || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
+
+$(VIEW_PARASITICS)/SS.spef: $(GDS)
+	@mkdir -p $(LOG_DIR)
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out build/signoff/views \
+	  > $(LOG_DIR)/view_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/view_parasitics.log; exit 1; }
+
+views: $(GDS) $(VIEW_PARASITICS)/SS.spef
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
 	cp $(GDS) $(VIEW_DIR)/$(DESIGN).gds
 	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(VIEW_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef || exit 1; \
+	done
+	$(call view_session,view_abstract,,view_abstract)
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    $(call view_session,view_sdc,VIEW_CORNER=$$corner VIEW_MODE=$$mode,view_sdc_$${mode}_$$corner); \
+	  done; \
+	  $(call view_session,view_liberty,VIEW_CORNER=$$corner,view_liberty_$$corner); \
+	done
+	$(MAKE) --no-print-directory view-check
 	@ls $(VIEW_DIR)
+
+# Each SDC read alone on the hand-off netlist and parasitics, against the project's constraints, and each
+# Liberty instantiated in a top, against the flat netlist. The tables go to check/view_check.txt.
+VIEW_TABLES := $(shell echo $$(( $(words $(VIEW_CORNERS)) * ($(words $(VIEW_MODES)) + 1) )))
+.PHONY: view-check
+view-check:
+	@mkdir -p $(VIEW_DIR)/check
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/view_check_sdc.tcl \
+	      > $(LOG_DIR)/view_check_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^view_check_sdc:" $(LOG_DIR)/view_check_sdc_$${mode}_$$corner.log || status=1; \
+	    tclsh flow/view_check_table.tcl sdc $$mode $$corner $(VIEW_DIR) || status=1; \
+	  done; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/view_check_top.tcl \
+	    > $(LOG_DIR)/view_check_top_$$corner.log 2>&1 || status=1; \
+	  grep -h "^view_check_top:" $(LOG_DIR)/view_check_top_$$corner.log || status=1; \
+	  tclsh flow/view_check_table.tcl model func $$corner $(VIEW_DIR) || status=1; \
+	done > $(VIEW_DIR)/check/view_check.txt; \
+	grep -h -e "PASS" -e "FAIL" $(VIEW_DIR)/check/view_check.txt; \
+	passed=$$(grep -c "^view_check: .*: PASS" $(VIEW_DIR)/check/view_check.txt); \
+	if [ "$$passed" != "$(VIEW_TABLES)" ]; then echo "view-check: $$passed of $(VIEW_TABLES) tables passed"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "view-check: FAIL"; exit 1; fi; \
+	echo "view-check: PASS"
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
