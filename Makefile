@@ -95,9 +95,9 @@ $(GDS): $(STAGE_DIR)/final.odb flow/gds.py
 gds: $(GDS)
 
 # HAND-OFF VIEWS
-# The parasitics are the sign-off's own extraction, one file for each of its corners. Each corner and mode gets
-# its SDC, and each corner its Liberty, in a session of its own: with several corners loaded the fast view takes
-# the slow delays.
+# The parasitics are the sign-off's own extraction, one file for each of its corners. Each mode's SDC and Liberty
+# at each corner are written in a session of their own: with several corners loaded the fast view takes the slow
+# delays.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
@@ -122,15 +122,15 @@ views: $(GDS) $(VIEW_PARASITICS)/SS.spef
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
 	    $(call view_session,view_sdc,VIEW_CORNER=$$corner VIEW_MODE=$$mode,view_sdc_$${mode}_$$corner); \
+	    $(call view_session,view_liberty,VIEW_CORNER=$$corner VIEW_MODE=$$mode,view_liberty_$${mode}_$$corner); \
 	  done; \
-	  $(call view_session,view_liberty,VIEW_CORNER=$$corner,view_liberty_$$corner); \
 	done
 	$(MAKE) --no-print-directory view-check
 	@ls $(VIEW_DIR)
 
 # Each SDC read alone on the hand-off netlist and parasitics, against the project's constraints, and each
 # Liberty instantiated in a top, against the flat netlist. The tables go to check/view_check.txt.
-VIEW_TABLES := $(shell echo $$(( $(words $(VIEW_CORNERS)) * ($(words $(VIEW_MODES)) + 1) )))
+VIEW_TABLES := $(shell echo $$(( $(words $(VIEW_CORNERS)) * $(words $(VIEW_MODES)) * 2 )))
 .PHONY: view-check
 view-check:
 	@mkdir -p $(VIEW_DIR)/check
@@ -141,11 +141,11 @@ view-check:
 	      > $(LOG_DIR)/view_check_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -h "^view_check_sdc:" $(LOG_DIR)/view_check_sdc_$${mode}_$$corner.log || status=1; \
 	    tclsh flow/view_check_table.tcl sdc $$mode $$corner $(VIEW_DIR) || status=1; \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/view_check_top.tcl \
+	      > $(LOG_DIR)/view_check_top_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^view_check_top:" $(LOG_DIR)/view_check_top_$${mode}_$$corner.log || status=1; \
+	    tclsh flow/view_check_table.tcl model $$mode $$corner $(VIEW_DIR) || status=1; \
 	  done; \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/view_check_top.tcl \
-	    > $(LOG_DIR)/view_check_top_$$corner.log 2>&1 || status=1; \
-	  grep -h "^view_check_top:" $(LOG_DIR)/view_check_top_$$corner.log || status=1; \
-	  tclsh flow/view_check_table.tcl model func $$corner $(VIEW_DIR) || status=1; \
 	done > $(VIEW_DIR)/check/view_check.txt; \
 	grep -h -e "PASS" -e "FAIL" $(VIEW_DIR)/check/view_check.txt; \
 	passed=$$(grep -c "^view_check: .*: PASS" $(VIEW_DIR)/check/view_check.txt); \

@@ -12,12 +12,13 @@ set failures {}
 # The hand-off SDC must time as the project's constraints do, but for the common-path credit that an output
 # delay against a reference register earns and a delay given as a number does not.
 set sdc_tolerance 0.5
-# The model's check arcs are scalars taken at an ideal slew on the port, where the flat run has the driving
-# cell's slew. That is worth up to 1.5 ps here; 3 ps stays under half the 8 ps hold uncertainty.
-set model_tolerance 3.0
+# The model lumps each port's net into one pin capacitance, so the top's driving cell sees no wire resistance
+# and is slower than in the flat run: 3.7 ps on a scan input's 9 fF net. 5 ps covers that, and stays within
+# the 8 ps hold uncertainty.
+set model_tolerance 5.0
 
 # Bounds counted without clock latency, which the model's arcs cannot carry.
-set unmodelled {resets scan_out}
+set unmodelled [expr {$mode eq "func" ? {resets scan_out} : {resets}}]
 
 proc read_table {path} {
   global failures

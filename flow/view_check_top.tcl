@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/late_settings.tcl
 set_thread_count $::env(THREADS)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set out $::env(VIEW_DIR)
 set top ${design}_top
 
@@ -33,11 +34,11 @@ close $handle
 # ONE CORNER
 set vt_corner [string toupper $corner]
 foreach lib [concat [corner_libs $vt_corner] [slvt_libs $vt_corner] $macro_libs] { read_liberty $lib }
-read_liberty $out/${design}_$corner.lib
+read_liberty $out/${design}_${mode}_$corner.lib
 read_verilog $top_file
 link_design $top
 set failures {}
-set read_log [with_output_to_variable read_text { catch { read_sdc $out/${design}_func_$corner.sdc } read_error }]
+set read_log [with_output_to_variable read_text { catch { read_sdc $out/${design}_${mode}_$corner.sdc } read_error }]
 if {$read_error ne ""} { lappend failures "sdc: $read_error" }
 foreach line [split $read_text "\n"] {
   if {[regexp -nocase {warning|error|not found|matches nothing|does nothing} $line]} { lappend failures "sdc: $line" }
@@ -45,8 +46,8 @@ foreach line [split $read_text "\n"] {
 
 # PORT GROUPS THROUGH THE MODEL
 source flow/view_groups.tcl
-write_group_table $out/check/func_${corner}_model.tsv func
+write_group_table $out/check/${mode}_${corner}_model.tsv $mode
 
-puts "view_check_top: [string toupper $corner]: [llength $failures] failures"
-foreach failure $failures { puts "view_check_top: [string toupper $corner]: FAIL $failure" }
+puts "view_check_top: $mode [string toupper $corner]: [llength $failures] failures"
+foreach failure $failures { puts "view_check_top: $mode [string toupper $corner]: FAIL $failure" }
 if {[llength $failures]} { exit 1 }
