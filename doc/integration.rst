@@ -37,18 +37,31 @@ The top balances the MAC, the CSI-2 controller and this block to one
 at the port registers, at SS and FF. It is not available yet, because the flow
 has not built the clock tree (see the README's table of open items).
 
+Constraints
+-----------
+
+The block has two modes, each with its own SDC: the functional mode and scan
+shift. Both share the port environment (a ``BUFx2_ASAP7_75t_R`` driver on
+every input, clocks included, and a 10 fF load on every output), the derates
+(5% early and late on cells and nets, 10% on the SRAM macros, which have a
+typical view only) and the crossing bounds. The project's constraint files
+find their reference registers (see below) in the layout through the
+sign-off's helper, so the hand-off carries a plain SDC of each mode at each
+corner instead (see Hand-off views).
+
 Port budgets
-------------
+~~~~~~~~~~~~
 
 All budgets count from the mean clock arrival at the block's own registers.
-Each port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+The constraints name the register of each clock whose arrival lies nearest
+that mean, and count every port delay of that clock from it.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget (func)
+     - budget (func and shift)
    * - ``rx_axis_*``
      - rx_clk
      - input 2.9 ns
@@ -68,9 +81,72 @@ Each port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
    * - ``ptp_time_ns``
      - core_clk
      - input 0.47 ns
+   * - ``scan_in``, ``scan_out`` (shift only)
+     - the chain's clock
+     - input and output 3 ns
 
-The resets are asynchronous inputs. Scan ports are timed only in shift mode,
-with the budgets written in the shift constraints.
+Every minimum delay is 0. In shift mode the functional ports keep their
+functional budgets under the 10 ns shift clocks. Each scan chain stays in one
+clock domain (chains 0 to 24 on core_clk, 25 to 28 on rx_clk, 29 on ppi_clk,
+30 and 31 on apb_clk), and its ports take that clock. The 3 ns of scan budget
+is 30% of the shift period on each side of the block, which leaves the tester
+and the pads the rest.
+
+Case analysis
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+     - reason
+   * - ``scan_en``
+     - 0
+     - 1
+     - selects the functional or the scan input of every scan flop, and the
+       test enable of every clock gate
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1 bypasses the reset synchronizers, so that the tester drives each
+       domain's reset directly
+   * - ``scan_in``
+     - 0
+     - free
+     - with ``scan_en`` low nothing samples the scan inputs, and the tester
+       parks them low
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay -ignore_clock_latency`` of the faster period, and
+       ``set_false_path -hold``, between each pair of clocks but rx_clk and
+       ppi_clk
+     - both
+     - Every crossing goes through a two-stage synchronizer or is held data
+       that one qualifies. The data must settle within one period of the
+       faster clock, so that a Gray pointer moves one bit per destination
+       cycle, and hold has no meaning between asynchronous clocks. rx_clk and
+       ppi_clk share no signal.
+   * - ``set_max_delay -ignore_clock_latency`` of one domain period from each
+       ``*_rst_n``, and ``set_false_path -hold`` from it
+     - both
+     - A reset is asserted asynchronously and must reach every register of
+       its domain within one period. Its release goes through the domain's
+       reset synchronizer.
+   * - ``set_max_delay -ignore_clock_latency 10000`` to ``scan_out``, and
+       ``set_false_path -hold`` to it
+     - func
+     - Nothing reads the scan outputs in this mode, so they are bounded as
+       static pins by the shift period.
 
 Resets
 ------
@@ -93,6 +169,243 @@ Scan has 32 chains of at most 800 flops, each inside one clock domain. In
 shift mode every clock port carries a 100 MHz clock, with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` also bypasses the reset synchronizers, so
 the tester drives each reset directly.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout, each mode's SDC and
+Liberty at each corner in a session of its own with only that corner's
+libraries loaded. With several corners loaded, the fast view takes the slow
+delays (run 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corners
+   * - ``avtp_vdec.lef``
+     - abstract: outline, pins, and every occupied layer blocked over the die
+     -
+   * - ``avtp_vdec.gds``
+     - the layout with the cells merged
+     -
+   * - ``avtp_vdec.v``
+     - the routed netlist
+     -
+   * - ``avtp_vdec_{ss,tt,ff}.spef``
+     - parasitics of the routed netlist
+     - SS, TT, FF
+   * - ``avtp_vdec_{func,shift}_{ss,tt,ff}.sdc``
+     - plain constraints of each mode
+     - SS, TT, FF
+   * - ``avtp_vdec_{func,shift}_{ss,tt,ff}.lib``
+     - timing model of the block as one cell, in each mode
+     - SS, TT, FF
+
+The corners are the kit's SS, TT and FF cell libraries, with the SRAM
+macros' typical view at all three. The parasitics are the sign-off's own
+extraction (the platform's ``rcx_patterns.rules`` and the kit's via
+resistances), run alone by ``signoff run --only parasitics``. ASAP7 has one set
+of RC rules, so the three SPEF files are equal and differ only in the corner
+that their name gives. The layout tool's own extraction is not used for the
+views because it differs from the sign-off's (92,642 against 92,908 nets).
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+Each SDC is generated by ``flow/view_sdc.tcl`` from the mode's constraints
+and the files they source, and says so in its first line. Loops and
+variables are written out as plain commands, comments are carried over, and
+the file needs neither this repository nor the sign-off's helper. It adds
+``set_propagated_clock [all_clocks]``, since the block is routed.
+
+The project's constraints count each port delay from the reference register
+of its clock. The hand-off SDC writes the delay against the clock at its port,
+with that register's arrival at the corner added as a number, and names the
+register and its arrival above each group. An input's maximum delay adds the
+late arrival and its minimum delay the early one. An output's maximum delay
+subtracts the early arrival and its minimum delay the late one, so the
+minimum output delays are negative. The arrivals are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - SS late / early / mean (ps)
+     - FF late / early / mean (ps)
+   * - core_clk
+     - ``u_rx_fifo.rd_data[81]`` (SS), ``u_substream_demux.g_lane[0].u_lane.ring[411]`` (FF)
+     - 289.14 / 246.70 / 267.92
+     - 178.33 / 153.74 / 166.03
+   * - rx_clk
+     - ``u_avtp_rx.hold_data[36]`` (SS), ``u_rx_fifo.storage[4][54]`` (FF)
+     - 165.57 / 139.96 / 152.77
+     - 94.39 / 80.55 / 87.47
+   * - ppi_clk
+     - ``u_csi2_tx.queue_mask[6]`` (SS), ``u_csi2_tx.ppi_tx_data_hs[22]`` (FF)
+     - 154.24 / 129.09 / 141.66
+     - 98.91 / 83.59 / 91.25
+   * - apb_clk
+     - ``u_core_status.dst_level[52]`` (SS), ``u_core_status.dst_level[38]`` (FF)
+     - 187.20 / 159.73 / 173.47
+     - 120.01 / 103.07 / 111.53
+
+The mean is taken over all rising-edge registers of the clock, as the
+constraints define it, and is not the latency handed to the top (see Clocks
+and balancing).
+
+A number has no clock path in common with the launching register, so the
+hand-off SDC gives output paths none of the common-path credit that the
+project's constraints earn against the reference register. Output slack in
+the hand-off SDC is therefore tighter than the signed-off figure, by 6.5 to
+15.9 ps at SS and 6.5 to 9.0 ps at FF. Input paths earn no such credit, and
+time equal.
+
+What the Liberty models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written from each mode's hand-off SDC without the driving
+cells, because a driving cell on a clock port would be counted into every
+arc. They keep the port arcs only, and leave out the following:
+
+- Paths between the block's own registers. These stay signed off by the
+  block's flat timing.
+- Crosstalk. The parasitics ground the coupling capacitance, as the
+  sign-off's timing does.
+- One side of the derates. The clock-to-output arcs are nominal and take the
+  top's derates: without them, the latest ``ppi_tx_*`` clock-to-output at SS
+  fell from 432.5 to 411.9 ps, 5% less. The setup and hold arcs at the inputs
+  are scalars that already hold the block's derates, so the top must not
+  derate the block's checks again (``set_timing_derate -cell_check``).
+- The resistance of each port's net inside the block. The model lumps the net
+  into one pin capacitance, so the top's driver is slower into it than in the
+  flat run: 23.7 against 20.1 ps into ``scan_in[13]`` (8.9 fF) at SS.
+- Bounds counted without clock latency. The models count the clock latency
+  into every arc, so in functional mode the reset ports' assertion bound
+  reads 244 ps better than flat at SS (142 ps at FF), and the bound on
+  ``scan_out`` 291 ps worse (181 ps). The top must not judge these bounds
+  from the model, and the block's flat sign-off covers them. The writer also
+  drops exceptions with ``-to`` (``LPN-0006``), which here are the crossing
+  bounds inside the block and the ``scan_out`` bounds.
+- Corner data of the SRAM macros, whose typical view serves every corner
+  with the 10% derate.
+- The slew at an input pin. The setup and hold arcs are single values, not
+  tables over the input slew.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make view-check``, the last step of ``make views``, checks each mode at
+each corner in two ways, on the hand-off netlist with the corner's SPEF.
+
+The SDC check reads the hand-off SDC alone. Any message while it is read (an
+unmatched name, say), a ``source``, proc or variable in the file, or any
+warning of ``check_setup`` with the options that the CI gate uses fails it.
+It then compares each port group's figures with those of the project's
+constraints on the same layout: the worst setup and hold slack from each
+input group, and the worst setup and hold slack and the latest and earliest
+clock-to-output at each output group. Every figure must agree within
+0.5 ps, except output slack, which may be tighter by up to the widest spread
+between a reference register's late and early arrival (42.4 ps at SS,
+25.1 ps at FF), the most that the common-path credit can be.
+
+The Liberty check puts the block's Liberty into a top as its one instance,
+with the same ports and the same hand-off SDC, and compares the worst setup
+and hold slack of each input group and the latest and earliest
+clock-to-output of each output group with the flat run. The reset ports and
+the functional ``scan_out`` bound are printed but not compared, for the
+reason given above. The tolerance is 5 ps. The lumped port nets alone account
+for up to 3.7 ps (``scan_in`` in shift mode), and 5 ps stays within the 8 ps
+hold uncertainty, so a top that meets hold through the model with no margin
+misses it flat by less than the uncertainty that covers it.
+
+Either check fails with a ``FAIL`` line and exit 1 beyond its tolerance, on a
+group with no figure, on a missing table and on a line it cannot parse. Its
+tables are collected in ``check/view_check.txt`` in the views folder.
+
+Result
+~~~~~~
+
+The figures below come from ``make views`` on the run-10 layout (the final
+layout of runs 10 to 14, rebuilt here by ``make gds`` and equal to it) with
+the view scripts of commit ba5a686. They will be taken again on the closing
+run. All twelve checks passed (both modes at SS, TT and FF, each SDC and each
+Liberty). The hand-off SDCs timed every input figure and every
+clock-to-output within 0.11 ps of the project's constraints, and output
+slack tighter by the common-path credit given above.
+
+Liberty check, functional mode, SS:
+
+===========  ==========  =========  ==========  ==========  =========  ======
+group        figure      flat (ps)  model (ps)  difference  tolerance  result
+===========  ==========  =========  ==========  ==========  =========  ======
+rx_axis      setup       3282.43    3282.98     +0.55       ±5.00      pass
+rx_axis      hold        47.61      47.08       -0.53       ±5.00      pass
+ptp_time_ns  setup       342.41     341.95      -0.46       ±5.00      pass
+ptp_time_ns  hold        114.72     115.46      +0.74       ±5.00      pass
+ppi_ready    setup       1030.27    1030.38     +0.11       ±5.00      pass
+ppi_ready    hold        92.51      92.36       -0.15       ±5.00      pass
+apb_in       setup       5277.48    5277.48     +0.00       ±5.00      pass
+apb_in       hold        63.28      63.07       -0.21       ±5.00      pass
+ppi_out      output_max  431.92     432.54      +0.62       ±5.00      pass
+ppi_out      output_min  287.73     287.91      +0.18       ±5.00      pass
+apb_out      output_max  480.55     481.48      +0.93       ±5.00      pass
+apb_out      output_min  329.19     329.08      -0.11       ±5.00      pass
+irq          output_max  449.95     450.78      +0.83       ±5.00      pass
+irq          output_min  366.88     366.91      +0.03       ±5.00      pass
+===========  ==========  =========  ==========  ==========  =========  ======
+
+Liberty check, functional mode, FF:
+
+===========  ==========  =========  ==========  ==========  =========  ======
+group        figure      flat (ps)  model (ps)  difference  tolerance  result
+===========  ==========  =========  ==========  ==========  =========  ======
+rx_axis      setup       3375.12    3375.71     +0.59       ±5.00      pass
+rx_axis      hold        13.88      13.03       -0.85       ±5.00      pass
+ptp_time_ns  setup       521.07     520.59      -0.48       ±5.00      pass
+ptp_time_ns  hold        36.02      37.50       +1.48       ±5.00      pass
+ppi_ready    setup       1275.12    1275.32     +0.20       ±5.00      pass
+ppi_ready    hold        32.88      32.60       -0.28       ±5.00      pass
+apb_in       setup       5914.72    5914.87     +0.15       ±5.00      pass
+apb_in       hold        25.64      25.21       -0.43       ±5.00      pass
+ppi_out      output_max  228.66     229.09      +0.43       ±5.00      pass
+ppi_out      output_min  161.17     161.28      +0.11       ±5.00      pass
+apb_out      output_max  254.60     255.31      +0.71       ±5.00      pass
+apb_out      output_min  182.98     183.21      +0.23       ±5.00      pass
+irq          output_max  231.68     232.48      +0.80       ±5.00      pass
+irq          output_min  199.94     200.20      +0.26       ±5.00      pass
+===========  ==========  =========  ==========  ==========  =========  ======
+
+In shift mode the largest differences were +3.09 ps (``scan_in`` hold, SS)
+and -1.78 ps (``scan_in`` setup, FF), from the lumped port nets. The bounds
+that the model cannot carry read, flat against model, 271.95 against
+515.80 ps (reset setup, SS) and 706.00 against 847.59 ps (FF), and
+576.31 against 867.80 ps (latest ``scan_out`` clock-to-output, SS).
+
+The sign-off's extraction took 12.4 minutes on 2 threads, most of it in the
+timing sessions of its parasitics check; the views and their check took
+2.5 minutes on 3 threads.
+
+The check was seen to fail on views written wrong on purpose:
+
+- Liberty written from the database after clock tree synthesis, before hold
+  repair and routing, with the final SPEF: ``FAIL ppi_ready hold: flat 92.51,
+  model 36.85, off by -55.66`` at SS, and ``FAIL apb_in hold: flat 25.64,
+  model -1.51, off by -27.15`` at FF, among six failing figures at each
+  corner.
+- A hand-off SDC with the ``rx_axis`` delays written without the reference
+  arrival: ``FAIL rx_axis setup: flat 3282.43, hand-off 3448.11, off by
+  +165.68``.
+- A hand-off SDC with a misspelt port: ``FAIL sdc: [WARNING STA-0366] port
+  'scan_enable' not found``.
+- A hand-off SDC without the apb_clk output delays: ``FAIL timing: Warning:
+  There are 35 unconstrained endpoints``, and each of the 34 ports' groups
+  reported missing.
+
+Not checked: the LEF and GDS views (the sign-off's layout checks cover the
+layout they come from), and the views in a real top with its own clock tree.
 
 RTL freeze
 ----------
