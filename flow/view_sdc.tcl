@@ -82,7 +82,7 @@ $recorder eval {
   # The reference register becomes a marker that the generator replaces by that register's arrival.
   proc at_mean_arrival {clock} { return [list -clock $clock -reference_pin "<$clock>"] }
 
-  # Only the project's own constraint files are followed; the sign-off's helper is what at_mean_arrival stands in for.
+  # Only the project's own constraint files are followed; at_mean_arrival is one of the sign-off's SDC procedures.
   rename source real_source
   proc source {path} {
     set frame [info frame -1]
