@@ -269,6 +269,11 @@ def case_faults(root):
     schedule = Schedule()
     extra_late = []
 
+    # stream 2 sends its first two rows while stream 1 is still out of window
+    for n in range(2):
+        frame, row = stream2.position(n)
+        rows[n] += stream2.row_fragments(frame, row, stamps[n])
+
     def pick(n, stream, index):
         candidates = [f for f in rows[n] if f.camera.index == stream]
         return candidates[index]
@@ -316,12 +321,14 @@ def case_faults(root):
 
     # frames the listener ignores
     base = stream2.row_fragments(0, 0, stamps[10])[0]
+    # the frame ignored for its format goes first, so its sequence number follows
+    # stream 2's last fragment under every reading of the sequence rule
     ignored = [
+        base.copy(format_code=0x81),
         base.copy(subtype=0x02),
         base.copy(flags=0x01),
         base.copy(flags=0x91),
         base.copy(flags=0x80),
-        base.copy(format_code=0x81),
         base.copy(stream_id=UNKNOWN_ID),
         base.copy(stream_id=ids[3]),
         base.copy(stream_id=UNKNOWN_ID, ethertype=0x0800),
@@ -352,19 +359,21 @@ def case_faults(root):
     return write_case(
         root, "faults", "Network faults",
         """
-Two streams with traffic and a third enabled stream that only receives frames
-to be ignored. Stream 1 joins in the middle of a frame, so its first rows are
-out of window until its next frame start. Over twelve rows the traffic
-carries a duplicate with its own sequence number and an exact copy, a lost
-fragment, a fragment delayed 2 us past its row's due time, a fragment resent
-5.5 us after its row was released, a fragment two rows ahead (out of window)
-that is sent again in order later, five malformed fragments (offset, length,
-row beyond ROWS, line, slice), a skipped sequence number, two fragments of
-the next row ahead of their turn, a whole row lost, nine frames to be ignored
-(subtype, sv, version, tv, format, unknown and disabled stream ID, EtherType
-with and without a VLAN tag), VLAN-tagged and padded fragments, and stream 1's
-final fragment with a failed FCS and then cut short. Every row that misses a
-fragment goes out as fill lines.
+Two streams with traffic and a third enabled stream that sends only the first
+two rows of a frame and later receives frames to be ignored. Stream 1 joins in
+the middle of a frame, so its first rows are out of window until its next
+frame start, and in those two row periods streams 0 and 2 are decided alone.
+Stream 2 then misses two rows, which go out as fill lines, and returns to
+unsynchronized. Over twelve rows the traffic carries a duplicate with its own
+sequence number and an exact copy, a lost fragment, a fragment delayed 2 us
+past its row's due time, a fragment resent 5.5 us after its row was released,
+a fragment two rows ahead (out of window) that is sent again in order later,
+five malformed fragments (offset, length, row beyond ROWS, line, slice), a
+skipped sequence number, two fragments of the next row ahead of their turn, a
+whole row lost, nine frames to be ignored (subtype, sv, version, tv, format,
+unknown and disabled stream ID, EtherType with and without a VLAN tag),
+VLAN-tagged and padded fragments, and stream 1's final fragment with a failed
+FCS and then cut short. Every row that misses a fragment goes out as fill lines.
 """, config, schedule.build(), hold_ns=4500)
 
 
