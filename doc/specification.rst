@@ -296,7 +296,11 @@ number, is zero or more.
   Divisions are arithmetic right shifts.
 - A row whose timestamp never arrives stays due at ``pred``.
 
-The stream is locked while ``lock = 4``, which STATUS shows.
+The stream is locked while ``lock = 4``, which STATUS shows. The line timers
+are independent of each other. A synchronization or a return to
+unsynchronized of one stream changes neither the lock count nor the due time
+of another, and later fragments of a row whose timestamp is already known
+change nothing.
 
 Compressed line format
 ----------------------

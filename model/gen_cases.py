@@ -385,20 +385,29 @@ def case_restart(root):
     after = Camera(config, 1, ids[1], 0x0000, pictures.palette, 502)
     run_rows = 11
     restart_at = 5
+    steady_from = 2
     burst = burst_ns(32, 128)
     starts, stamps = row_times(TRAFFIC_START_NS, config.line_period / 256, 2000, burst, run_rows)
     rng = seeded("restart")
     schedule = Schedule()
     for n in range(run_rows):
-        frame, row = steady.position(n)
-        fragments = steady.row_fragments(frame, row, stamps[n])
+        first = []
+        if n >= steady_from:
+            frame, row = steady.position(n - steady_from)
+            first = steady.row_fragments(frame, row, stamps[n])
         if n < restart_at:
             frame, row = before.position(n)
-            fragments += before.row_fragments(frame, row, stamps[n])
+            second = before.row_fragments(frame, row, stamps[n])
         else:
             frame, row = after.position(n - restart_at)
-            fragments += after.row_fragments(frame, row, stamps[n])
-        schedule.burst(starts[n], fragments, rng)
+            second = after.row_fragments(frame, row, stamps[n])
+        if n == restart_at:
+            # stream 1's late row goes out between the two halves of stream 0's row
+            end = schedule.burst(starts[n], first[:8], rng)
+            end = schedule.burst(end, second, rng)
+            schedule.burst(end, first[8:], rng)
+        else:
+            schedule.burst(starts[n], first + second, rng)
     return write_case(
         root, "restart", "Camera restart",
         """
@@ -406,9 +415,12 @@ Stream 1 sends frame 0x0123 and two rows of frame 0x0124, then restarts its
 frame numbers at 0. The 16 fragments of the new frame's first row are late,
 and the 16th returns the stream to unsynchronized, which closes frame 0x0124
 with a frame end. The rest of frame 0 is out of window, and the stream is
-decoded again from frame 1. Stream 0 runs on without a break. Slices are
-1,023 pixels wide, the widest that SLICE_WIDTH allows, so a slice takes 256
-words of the output line memory.
+decoded again from frame 1. Stream 0 starts two row periods after stream 1
+and then runs on without a break. It is still counting towards lock when
+stream 1 returns to unsynchronized, because stream 1's late row goes out
+between the two halves of stream 0's row. Slices are 1,023 pixels wide, the
+widest that SLICE_WIDTH allows, so a slice takes 256 words of the output line
+memory.
 """, config, schedule.build(), hold_ns=6000)
 
 
