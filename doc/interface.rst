@@ -336,7 +336,9 @@ transfer at least every 2 us, so a read returns a value at most 2 us old.
 STATUS bits 4 to 11 are copied the same way.
 
 The interrupt bits are set by events of the domains and stay set until written
-with 1. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bits, registered.
+with 1. An event that meets a transfer of its domain's status to the APB domain
+is carried by that transfer or the next, so every event sets its bit. ``irq``
+is the OR of IRQ_STATUS and IRQ_ENABLE bits, registered.
 
 Configuration rules
 ~~~~~~~~~~~~~~~~~~~
