@@ -206,6 +206,13 @@ ci-flow: place
 clean-flow:
 	rm -rf $(BUILD)
 
+# MUTANT PROOFS
+# Survivors of the sign-off's mutant draws that change no output, proved per unit (tests/mutants).
+include tools/mutant_proofs.mk
+include tests/mutants/induction.mk
+.PHONY: mutant-proofs
+mutant-proofs: mutant-equivalence mutant-induction
+
 # MODELS AND PROJECT CHECKS
 include model/murphi/model.mk
 -include scripts/checks.mk
