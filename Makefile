@@ -155,7 +155,7 @@ view-check:
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
-# outline, which read the sign-off's parasitics.
+# outline, which read the sign-off's parasitics, the scan shift, the four-state check and the mutant proofs.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
@@ -182,6 +182,7 @@ project-checks:
 	python3 scripts/check_cells.py --def $(STAGE_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
 # CI GATE
@@ -258,5 +259,5 @@ mutant-proofs: mutant-equivalence mutant-induction
 
 # MODELS AND PROJECT CHECKS
 include model/murphi/model.mk
--include scripts/checks.mk
+include scripts/checks.mk
 include scripts/figures.mk
