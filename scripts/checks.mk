@@ -22,14 +22,15 @@ scan-shift:
 
 # UNKNOWN OUTPUTS AFTER RESET
 # XCHECK_PATCH=FILE runs the check on a patched copy of the RTL, to see it fail.
+# The SRAMs are our own overwriting models, because the kit's OR each write into the unknown power-up word.
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_PATCH ?=
-XCHECK_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_*.v) \
-  $(patsubst %.lib,$(KIT_VERILOG)/%.v,$(notdir $(MACRO_LIBS)))
+XCHECK_MODELS = $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_*.v) scripts/xcheck/sram_models.sv
 xcheck:
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
+	@test -n "$(filter $(KIT_VERILOG)/%,$(XCHECK_MODELS))" || { echo "xcheck: FAIL no cell models in $(KIT_VERILOG)"; exit 1; }
 	cp --parents $(RTL_SOURCES) $(XCHECK_DIR)
 	$(if $(XCHECK_PATCH),patch -s -d $(XCHECK_DIR) -p1 < $(XCHECK_PATCH))
 	printf '%s\n' $(addprefix $(XCHECK_DIR)/,$(RTL_SOURCES)) $(XCHECK_MODELS) scripts/xcheck/xcheck_tb.sv \
