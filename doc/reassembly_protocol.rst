@@ -11,32 +11,60 @@ expects, so a header while a fragment is open, a payload word outside a
 fragment, or a slot freed by the demultiplexer that was never released to it,
 is an error.
 
-The listener may send any header from one row behind the release pointer to one
-row past the window, good or bad, in any order and any number of times. This
-covers late, duplicate and out-of-window fragments and a camera that restarts
-its frame numbers. A slot for a new chunk is any free slot, so the slot index is
-a scalarset and symmetry reduction applies.
+The listener may send any header of either stream from one row behind that
+stream's release pointer to one row past its window, good or bad, in any order
+and any number of times. This covers late, duplicate and out-of-window
+fragments and a camera that restarts its frame numbers. The two streams share
+the slot pool and the one open fragment of the listener, and each has its own
+pointer, window, run of rejected fragments and missing rows, and its own rows
+due. A slot for a new chunk is any free slot, so the slot index is a scalarset
+and symmetry reduction applies. The stream index is a scalarset too, because
+the model has no lowest-index rule.
 
 Size
 ----
 
-================================ ================= =====================
-parameter                        model             design
-================================ ================= =====================
-streams                          1                 up to 4
-slice rows a frame (ROWS)        2                 set at enable
-frame numbers                    3, wrapping       2^16
-chunks a row                     1                 ENGINES x SLICE_HEIGHT
-fragments a chunk                2                 up to 16
-slots                            2 (the slot rule) up to 32
-rejected fragments to lose sync  2                 16
-missing rows to lose sync        2                 2
-================================ ================= =====================
+The model is run at two sizes. The two-stream run is the main one. The
+one-stream run keeps the fragments and the run of rejected fragments that the
+two-stream run cuts.
 
-The first version had two chunks a row and four slots. It did not finish in five
-minutes on two threads (more than 8 million states), so we cut it to one chunk a
-row. The completion rule of a row with several chunks is therefore not checked
-by the model, and it must be covered by the testbench.
+================================ ============== ============== =====================
+parameter                        two streams    one stream     design
+================================ ============== ============== =====================
+streams                          2              1              up to 4
+slice rows a frame (ROWS)        2              2              set at enable
+frame numbers                    3, wrapping    3, wrapping    2^16
+chunks a row                     1              1              ENGINES x SLICE_HEIGHT
+fragments a chunk                1              2              up to 16
+slots                            4              2              up to 32
+rejected fragments to lose sync  1              2              16
+missing rows to lose sync        2              2              2
+================================ ============== ============== =====================
+
+Each run has the slots of the slot rule (2 x streams x chunks a row). Idle
+fields are undefined, so they do not multiply the states: the key, bits and
+words of a free or released slot, the pointer of an unsynchronised stream, the
+expected row of a stream waiting for its frame start, and the open fragment
+and its message once it has ended.
+
+The first version had two chunks a row and four slots at one stream. It did
+not finish in five minutes on two threads (more than 8 million states), so we
+cut it to one chunk a row. At two streams with two fragments a chunk, four
+slots and a run of two, the search had passed 15 million states after ten
+minutes on two threads and was stopped. With two fragments a chunk, none of
+these cuts finished in five minutes on one thread: both limits at one, three
+slots, both of these, two frame numbers, or two frame numbers with a run of
+one. Neither did two chunks a row of one fragment each. One fragment a chunk
+with a run of two finished in 271 s on two threads (3,162,676 states), too
+close to the limit. The two-stream run therefore has one fragment a chunk and
+a run of one rejected fragment, and it takes 831,070 states.
+
+With one fragment a chunk, a chunk is complete at its only commit, so the
+two-stream run has no filling slot outside the open fragment, no duplicate of
+a partly received chunk, and no row evicted that holds a committed chunk (with
+one chunk a row, such a row is complete). With a run of one, a duplicate or
+no-slot fragment never ends a run. These cases are checked at one stream
+only.
 
 Properties
 ----------
@@ -44,7 +72,7 @@ Properties
 =============== ================================================================
 group           property
 =============== ================================================================
-ownership       No two live slots hold the same chunk.
+ownership       No two live slots hold the same chunk of the same stream.
 ownership       A payload word is never written to a range whose bit is set.
 ownership       A free slot is owned neither by the demultiplexer nor by an open
                 fragment, and a released slot is owned by the demultiplexer.
@@ -54,33 +82,58 @@ ownership       A filling or complete slot lies in the row window of a
 data            A set bit holds the word of a good fragment, and a released row
                 has every bit set.
 data            A bad or aborted fragment does not synchronise the stream.
-order           The output receives the rows of a stream in order, once each,
-                and after a loss of sync a row 0 first.
+order           The output receives the rows of each stream in order, once
+                each, and after a loss of sync a row 0 first.
 deadlock        Every slot can come free again, and disable can always complete.
 =============== ================================================================
 
 Deadlock is checked as a liveness property (from every reached state a state
-that meets it can be reached).
+that meets it can be reached). A cover that is never reached fails the run.
+Besides a released row, a no-slot fragment and a late fragment, the two-stream
+run must reach a no-slot fragment while the other stream holds a slot (the
+last free slot taken by the other stream), a late fragment while the other
+stream holds a slot, and both streams synchronised at once.
 
 Results
 -------
 
-``make model`` runs the model with and without core resets, and
-``make model-faults`` runs it with each fix below switched off and passes only
-when the verifier finds a counterexample. Both run outside CI.
+``make model`` runs the two-stream model with and without core resets and the
+one-stream model, and ``make model-faults`` runs the two-stream model with
+each fix below, and each of the two stream scopes, switched off in turn, and
+passes only when the verifier finds a counterexample. Both run outside CI, on two threads.
 
-======================== =========================================== =============
-run                      result                                      states
-======================== =========================================== =============
-clean                    no error                                    185,374
-core reset               no error                                    185,375
-without kill             a freed slot is owned by the open fragment  266
-without unsync free      a filling slot lies outside the window      4,654
-without released state   a slot owned by the demultiplexer is freed  51,937
-without sync at end      a bad fragment synchronised the stream      27
-======================== =========================================== =============
+======================== =========================================== ========= ========= ======
+run                      result                                      states    rules     time
+======================== =========================================== ========= ========= ======
+clean                    no error                                    831,070   4,846,275 70 s
+core reset               no error                                    831,071   5,677,347 67 s
+one stream               no error                                    185,374   755,939   5 s
+without kill             a freed slot is owned by the open fragment  310       812       0 s
+without unsync free      a filling slot lies outside the window      275       693       0 s
+without released state   a slot owned by the demultiplexer is freed  37,144    117,810   1 s
+without sync at end      a bad fragment synchronised the stream      15        98        0 s
+without unsync scope     a freed slot is owned by the open fragment  691       1,738     0 s
+without kill scope       a filling slot lies outside the window      340       857       0 s
+======================== =========================================== ========= ========= ======
 
-Each counterexample is a directed case in ``tests/cases/protocol``.
+"Rules" is the verifier's count of rules fired. The one-stream run gives the
+same states as the one-stream model did before the second stream was added.
+The counterexamples of the four fixes use one stream only, and the directed
+cases in ``tests/cases/protocol`` were written from them at one stream.
+
+The two-stream run found no error, so it adds no directed case. Its own rules
+are seen to fail by the last two rows, which take the stream out of one rule
+each (``SCOPE_UNSYNC`` and ``SCOPE_KILL`` set to false):
+
+* Unsync scope. Stream 1 synchronises on a complete chunk. Stream 0 opens a
+  row 0 fragment, which takes a free slot. Stream 1's row is then released
+  and its next two rows come due with no fragment, so it loses sync and frees
+  stream 0's slot under the open fragment.
+* Kill scope. Stream 1 synchronises on a complete chunk of frame 0, row 0.
+  Stream 0, not yet synchronised, opens a fragment of its own frame 0, row 0,
+  which takes a slot. Stream 1's row comes due and kills stream 0's fragment,
+  so the rx reset abort that follows does not return the slot, which stays
+  filling for an unsynchronised stream.
 
 Faults found in the protocol
 ----------------------------
@@ -138,7 +191,12 @@ Not modelled
 
 * The same-cycle meetings are covered by the pipeline model below, not by
   this one.
-* More than one stream and more than one chunk a row (see Size).
+* More than two streams, and more than one chunk a row. At two streams, more
+  than one fragment a chunk and a run of more than one rejected fragment
+  (see Size). The completion rule of a row with several chunks, and the slot
+  contention of four streams, must be covered by the testbench.
+* The order of streams due together. Dues of the two streams come in any
+  order, so the lowest-index rule of *Requests that meet* is not checked.
 * Time. The model does not show that a restarted camera is recovered at its next
   frame start. Note also that the slot rule assumes the demultiplexer has read a
   released row before the second row after it starts, because the window admits
@@ -206,8 +264,8 @@ and disable raises ``core_drain`` in any cycle. The core stops once the
 controller is idle and starts again with a clear. Every output is taken in the
 cycle after it is raised.
 
-The size is that of the protocol model (one stream, two slice rows, three frame
-numbers, one chunk a row, two fragments a chunk, two slots, a run of two
+The size is that of the one-stream protocol model (two slice rows, three
+frame numbers, one chunk a row, two fragments a chunk, two slots, a run of two
 rejected fragments), with one payload word a fragment. Slot indices are not
 symmetric here, because the RTL takes the lowest free slot.
 

@@ -1,10 +1,14 @@
 const
+  -- Two streams need the cuts to one fragment a chunk and a run of one rejected
+  -- fragment. make model also runs one stream at two fragments and a run of two.
+  STREAMS: 2;                     -- up to 4 in the design
   ROWS: 2;                        -- slice rows a frame
   FRAMES: 3;                      -- frame numbers wrap here (2^16 in the design)
   POSITIONS: 6;                   -- FRAMES * ROWS
-  SLICES: 1;                      -- chunks a row (ENGINES x SLICE_HEIGHT), cut from 2
-  FRAGS: 2;                       -- fragments a chunk
-  LOSS_LIMIT: 2;                  -- 16 in the design
+  SLICES: 1;                      -- chunks a row (ENGINES x SLICE_HEIGHT)
+  SLOTS: 4;                       -- 2 x STREAMS x SLICES, the slot rule
+  FRAGS: 1;                       -- fragments a chunk, up to 16 in the design
+  LOSS_LIMIT: 1;                  -- 16 in the design
   MISS_LIMIT: 2;
 
   -- Fixes found by this model. Each is set to false once by make model-faults,
@@ -14,6 +18,11 @@ const
   FIX_RELEASED_STATE: true;       -- a released slot leaves the lookup
   FIX_SYNC_AT_END: true;          -- a row 0 fragment syncs only at its good end
 
+  -- Each rule of one stream touches only that stream's slots and fragment.
+  -- make model-faults also sets these to false, which must give a counterexample.
+  SCOPE_UNSYNC: true;             -- loss of sync frees only its stream's slots
+  SCOPE_KILL: true;               -- a row that goes kills only its stream's fragment
+
   CORE_RESET: false;
 
 type
@@ -21,7 +30,8 @@ type
   dist_t: -(POSITIONS/2)..(POSITIONS/2)-1;
   slice_t: 0..SLICES-1;
   frag_t: 0..FRAGS-1;
-  slot_t: scalarset(2);           -- 2 x streams x chunks a row
+  stream_t: scalarset(STREAMS);
+  slot_t: scalarset(SLOTS);
   slot_state_t: enum { FREE, FILLING, COMPLETE, RELEASED };
   word_t: enum { GOOD, BAD };
   verdict_t: enum { ACCEPT, DUPLICATE, LATE, OUT_OF_WINDOW, NO_SLOT, UNSYNCED };
@@ -29,6 +39,7 @@ type
 
   slot_rec: record
     state: slot_state_t;
+    stream: stream_t;
     pos: pos_t;
     slice: slice_t;
     bits: array [frag_t] of boolean;
@@ -36,6 +47,7 @@ type
   end;
 
   fragment_rec: record
+    stream: stream_t;
     pos: pos_t;
     slice: slice_t;
     index: frag_t;
@@ -51,21 +63,26 @@ type
     synced_before: boolean;       -- stream state at the header
   end;
 
+  -- ptr is undefined while unsynchronised, expect while a frame start is expected.
+  stream_rec: record
+    synced: boolean;
+    ptr: pos_t;
+    loss: 0..LOSS_LIMIT;
+    miss: 0..MISS_LIMIT;
+    expect: pos_t;
+    frame_start: boolean;         -- the output expects a row 0 next
+  end;
+
 var
   slot: array [slot_t] of slot_rec;
   enabled: boolean;
   stopping: boolean;
   halted: boolean;                -- core side reached its row boundary
-  synced: boolean;
-  ptr: pos_t;
-  loss: 0..LOSS_LIMIT;
-  miss: 0..MISS_LIMIT;
+  stream: array [stream_t] of stream_rec;
   open: open_rec;
   rx_phase: rx_phase_t;
   frag: fragment_rec;
   demux_owns: array [slot_t] of boolean;
-  sched_expect: pos_t;
-  sched_frame_start: boolean;     -- the output expects a row 0 next
 
 -- FUNCTIONS
 function row_of(p: pos_t): 0..ROWS-1;
@@ -97,53 +114,54 @@ end;
 procedure free_slot(s: slot_t);
 begin
   slot[s].state := FREE;
+  undefine slot[s].stream;
   undefine slot[s].pos;
   undefine slot[s].slice;
   undefine slot[s].bits;
   undefine slot[s].word;
 end;
 
-procedure kill_open(p: pos_t);
+procedure kill_open(t: stream_t; p: pos_t);
 begin
   if FIX_KILL & open.active & open.verdict = ACCEPT & !open.killed then
-    if slot[open.slot].pos = p then
+    if (slot[open.slot].stream = t | !SCOPE_KILL) & slot[open.slot].pos = p then
       open.killed := true;
     end;
   end;
 end;
 
 -- OUTPUT SIDE
-procedure sched_row(p: pos_t);
+procedure sched_row(t: stream_t; p: pos_t);
 begin
-  if sched_frame_start then
+  if stream[t].frame_start then
     assert row_of(p) = 0 "row released or filled before its frame start";
-    sched_frame_start := false;
+    stream[t].frame_start := false;
   else
-    assert p = sched_expect "row released or filled out of order";
+    assert p = stream[t].expect "row released or filled out of order";
   end;
-  sched_expect := (p + 1) % POSITIONS;
+  stream[t].expect := (p + 1) % POSITIONS;
 end;
 
-procedure sched_close();
+procedure sched_close(t: stream_t);
 begin
-  sched_frame_start := true;
-  undefine sched_expect;
+  stream[t].frame_start := true;
+  undefine stream[t].expect;
 end;
 
 -- SYNC LOSS
-procedure unsync();
+procedure unsync(t: stream_t);
 begin
-  synced := false;
-  undefine ptr;
-  loss := 0;
-  miss := 0;
-  sched_close();
+  stream[t].synced := false;
+  undefine stream[t].ptr;
+  stream[t].loss := 0;
+  stream[t].miss := 0;
+  sched_close(t);
   if FIX_UNSYNC_FREE then
-    if open.active & open.verdict = ACCEPT then
+    if open.active & open.verdict = ACCEPT & frag.stream = t then
       open.killed := true;
     end;
     for s: slot_t do
-      if slot[s].state = FILLING | slot[s].state = COMPLETE then
+      if (slot[s].state = FILLING | slot[s].state = COMPLETE) & (slot[s].stream = t | !SCOPE_UNSYNC) then
         free_slot(s);
       end;
     end;
@@ -154,23 +172,25 @@ end;
 procedure lookup(candidate: slot_t);
 var d: dist_t;
 var found: boolean;
+var t: stream_t;
 begin
+  t := frag.stream;
   assert !open.active "header while a fragment is open";
   open.active := true;
   open.killed := false;
-  open.synced_before := synced;
+  open.synced_before := stream[t].synced;
   open.new := false;
   undefine open.slot;
   found := false;
 
-  if !synced then
+  if !stream[t].synced then
     if row_of(frag.pos) != 0 then
       open.verdict := UNSYNCED;
       return;
     end;
     d := 0;
   else
-    d := distance(frag.pos, ptr);
+    d := distance(frag.pos, stream[t].ptr);
   end;
 
   if d < 0 then
@@ -183,7 +203,7 @@ begin
   end;
 
   for s: slot_t do
-    if live(s) & slot[s].pos = frag.pos & slot[s].slice = frag.slice then
+    if live(s) & slot[s].stream = t & slot[s].pos = frag.pos & slot[s].slice = frag.slice then
       assert !found "two slots hold one chunk";
       found := true;
       open.slot := s;
@@ -209,6 +229,7 @@ begin
   open.slot := candidate;
   open.new := true;
   slot[candidate].state := FILLING;
+  slot[candidate].stream := t;
   slot[candidate].pos := frag.pos;
   slot[candidate].slice := frag.slice;
   for i: frag_t do
@@ -216,11 +237,11 @@ begin
   end;
 
   -- The decided protocol sets the pointer here, from a header not yet checked.
-  if !synced & !FIX_SYNC_AT_END then
-    synced := true;
-    ptr := frag.pos;
-    loss := 0;
-    miss := 0;
+  if !stream[t].synced & !FIX_SYNC_AT_END then
+    stream[t].synced := true;
+    stream[t].ptr := frag.pos;
+    stream[t].loss := 0;
+    stream[t].miss := 0;
   end;
 end;
 
@@ -239,7 +260,9 @@ end;
 procedure finish(good: boolean);
 var s: slot_t;
 var complete: boolean;
+var t: stream_t;
 begin
+  t := frag.stream;
   assert open.active "end word outside a fragment";
   open.active := false;
 
@@ -247,10 +270,10 @@ begin
     s := open.slot;
     if good then
       assert slot[s].state = FILLING "commit into a slot that is not filling";
-      if !synced then
-        synced := true;
-        ptr := frag.pos;
-        miss := 0;
+      if !stream[t].synced then
+        stream[t].synced := true;
+        stream[t].ptr := frag.pos;
+        stream[t].miss := 0;
       end;
       assert slot[s].word[frag.index] = GOOD "good end after a bad word";
       slot[s].bits[frag.index] := true;
@@ -264,23 +287,23 @@ begin
       if complete then
         slot[s].state := COMPLETE;
       end;
-      loss := 0;
+      stream[t].loss := 0;
     elsif open.new then
       free_slot(s);
     end;
   end;
 
   if !good then
-    assert open.synced_before | !synced "bad fragment synchronised the stream";
-  elsif good & synced then
+    assert open.synced_before | !stream[t].synced "bad fragment synchronised the stream";
+  elsif good & stream[t].synced then
     if open.verdict = LATE | open.verdict = OUT_OF_WINDOW then
-      if loss + 1 = LOSS_LIMIT then
-        unsync();
+      if stream[t].loss + 1 = LOSS_LIMIT then
+        unsync(t);
       else
-        loss := loss + 1;
+        stream[t].loss := stream[t].loss + 1;
       end;
     elsif open.verdict = DUPLICATE | open.verdict = NO_SLOT then
-      loss := 0;
+      stream[t].loss := 0;
     end;
   end;
 
@@ -289,24 +312,24 @@ begin
 end;
 
 -- RELEASE OR EVICT
-procedure due();
+procedure due(t: stream_t);
 var complete: boolean;
 var seen: boolean;
 var p: pos_t;
 begin
-  p := ptr;
+  p := stream[t].ptr;
   complete := true;
   seen := false;
   for c: slice_t do
-    if !exists s: slot_t do live(s) & slot[s].pos = p & slot[s].slice = c
+    if !exists s: slot_t do live(s) & slot[s].stream = t & slot[s].pos = p & slot[s].slice = c
                             & slot[s].state = COMPLETE end then
       complete := false;
     end;
   end;
 
-  kill_open(p);
+  kill_open(t, p);
   for s: slot_t do
-    if live(s) & slot[s].pos = p then
+    if live(s) & slot[s].stream = t & slot[s].pos = p then
       seen := true;
       if complete then
         assert !demux_owns[s] "slot released twice";
@@ -316,6 +339,7 @@ begin
         slot[s].state := RELEASED;
         demux_owns[s] := true;
         if FIX_RELEASED_STATE then
+          undefine slot[s].stream;
           undefine slot[s].pos;
           undefine slot[s].slice;
           undefine slot[s].bits;
@@ -327,22 +351,24 @@ begin
     end;
   end;
 
-  sched_row(p);
-  ptr := (p + 1) % POSITIONS;
+  sched_row(t, p);
+  stream[t].ptr := (p + 1) % POSITIONS;
   if seen then
-    miss := 0;
-  elsif miss + 1 = MISS_LIMIT then
-    unsync();
+    stream[t].miss := 0;
+  elsif stream[t].miss + 1 = MISS_LIMIT then
+    unsync(t);
   else
-    miss := miss + 1;
+    stream[t].miss := stream[t].miss + 1;
   end;
 end;
 
 -- STOP AT ROW BOUNDARY
 procedure halt_core();
 begin
-  if synced then
-    unsync();
+  for t: stream_t do
+    if stream[t].synced then
+      unsync(t);
+    end;
   end;
   for s: slot_t do
     if slot[s].state = FILLING | slot[s].state = COMPLETE then
@@ -361,16 +387,18 @@ begin
     free_slot(s);
     demux_owns[s] := false;
   end;
-  synced := false;
-  undefine ptr;
-  loss := 0;
-  miss := 0;
+  for t: stream_t do
+    stream[t].synced := false;
+    undefine stream[t].ptr;
+    stream[t].loss := 0;
+    stream[t].miss := 0;
+    sched_close(t);
+  end;
   halted := false;
   undefine open;
   open.active := false;
   rx_phase := RX_IDLE;
   undefine frag;
-  sched_close();
 end;
 
 startstate
@@ -383,12 +411,13 @@ end;
 -- LISTENER
 -- A synchronised stream is sent rows from one behind its pointer to one past
 -- its window, which covers late, duplicate and out-of-window fragments.
-ruleset p: pos_t; c: slice_t; i: frag_t; g: boolean; s: slot_t do
+ruleset t: stream_t; p: pos_t; c: slice_t; i: frag_t; g: boolean; s: slot_t do
   rule "fragment header"
     enabled & !stopping & rx_phase = RX_IDLE & (slot[s].state = FREE | !any_free())
-    & (!synced | (distance(p, ptr) >= -1 & distance(p, ptr) <= 2))
+    & (!stream[t].synced | (distance(p, stream[t].ptr) >= -1 & distance(p, stream[t].ptr) <= 2))
   ==>
   begin
+    frag.stream := t;
     frag.pos := p;
     frag.slice := c;
     frag.index := i;
@@ -425,13 +454,15 @@ begin
 end;
 
 -- MEDIA CLOCK
-rule "row due"
-  enabled & synced & !halted
-==>
-begin
-  due();
-  if stopping then
-    halt_core();
+ruleset t: stream_t do
+  rule "row due"
+    enabled & stream[t].synced & !halted
+  ==>
+  begin
+    due(t);
+    if stopping then
+      halt_core();
+    end;
   end;
 end;
 
@@ -458,7 +489,7 @@ end;
 
 -- An unsynchronised stream has no row boundary to wait for.
 rule "halt unsynchronised"
-  stopping & !synced & !halted
+  stopping & !halted & forall t: stream_t do !stream[t].synced end
 ==>
 begin
   halt_core();
@@ -479,7 +510,9 @@ rule "enable"
 begin
   enabled := true;
   halted := false;
-  sched_close();
+  for t: stream_t do
+    sched_close(t);
+  end;
 end;
 
 rule "core reset"
@@ -493,13 +526,15 @@ end;
 invariant "a filling slot lies in the row window"
   forall s: slot_t do
     (slot[s].state = FILLING | slot[s].state = COMPLETE)
-    -> ((synced & distance(slot[s].pos, ptr) >= 0 & distance(slot[s].pos, ptr) <= 1)
+    -> ((stream[slot[s].stream].synced & distance(slot[s].pos, stream[slot[s].stream].ptr) >= 0
+         & distance(slot[s].pos, stream[slot[s].stream].ptr) <= 1)
         | (open.active & open.new & open.slot = s))
   end;
 
 invariant "one slot a chunk"
   forall a: slot_t do forall b: slot_t do
-    (a != b & live(a) & live(b)) -> !(slot[a].pos = slot[b].pos & slot[a].slice = slot[b].slice)
+    (a != b & live(a) & live(b))
+    -> !(slot[a].stream = slot[b].stream & slot[a].pos = slot[b].pos & slot[a].slice = slot[b].slice)
   end end;
 
 invariant "a set bit holds a committed word"
@@ -531,3 +566,16 @@ cover "no slot"
 
 cover "late fragment"
   open.active & open.verdict = LATE;
+
+-- COVERS AT TWO STREAMS
+-- The one-stream run of make model cuts the model here.
+cover "no slot while the other stream holds one"
+  open.active & open.verdict = NO_SLOT
+  & exists s: slot_t do live(s) & slot[s].stream != frag.stream end;
+
+cover "late fragment while the other stream holds a slot"
+  open.active & open.verdict = LATE
+  & exists s: slot_t do live(s) & slot[s].stream != frag.stream end;
+
+cover "both streams synchronised"
+  forall t: stream_t do stream[t].synced end;
