@@ -1,7 +1,4 @@
-// Four-state SRAM models that overwrite on a write.
-// The kit's models OR each write into the old word, so a word written over the power-up X keeps X in
-// every bit written as 0. These keep the kit's pins, the unknown read data while the macro is not
-// selected, and the loss of the whole array on an unknown write enable or address.
+// Four-state SRAM models with the kit's pins that overwrite on a write.
 module xcheck_sram #(
   parameter int BITS = 128
 ) (
@@ -21,6 +18,7 @@ module xcheck_sram #(
         $error("xcheck: %m selected with write enable %b and address %h", we_in, addr_in);
         foreach (mem[i]) mem[i] <= 'x;
       end else if (we_in) begin
+        // The kit's models OR the word into the old one, which keeps the power-up X in every 0 bit.
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
