@@ -13,8 +13,11 @@ in ``model/`` and the testbench alike.
 Sizes
 -----
 
-We build two slice engines (``ENGINES`` = 2), which the first synthesis
-confirmed as the count nearest the planned size (see *Run records*).
+We build two slice engines (``ENGINES`` = 2), one for each slice of a line.
+The plan counted on about 50,000 instances. The frozen RTL
+synthesizes to 81,790 standard cells and 19,677 registers beside the nine
+macros, and the final layout holds 90,746 cells (see *Physical design*,
+section Measured size).
 
 .. list-table::
    :header-rows: 1
