@@ -400,3 +400,14 @@ No port takes a transfer while the logic behind it is in reset.
      - registers return to their reset values, so enable is 0; ``apb_pready``
        is low
      - the block disables as after a write of enable 0
+
+The end of a ppi reset can meet a frame's first line on its way out of the
+core. The core sees the end two ``ppi_clk`` edges and then two ``core_clk``
+edges after ``ppi_rst_n`` rises. If that falls within about three
+``core_clk`` cycles after the line start has left the line stitch, the start
+still reaches the packetizer, which sends the FS, while the core drops the
+line itself. The packetizer sends that line in the fill colour once the next
+line start arrives, and the channel stays open until the stream's next frame
+starts. That first line then closes it with an FE, as for any channel still
+open at a frame start. On the RTL the FS request rises on the PPI 14 to 17 ns
+after the line start leaves the core.
