@@ -423,6 +423,8 @@ RTL freeze
 
 The RTL is frozen at commit b8c48cd, the last change of ``rtl/``. The
 testbench's runs (twelve since run 14) pass on it, coverage reaches the 90%
-bar, and the flow takes it to a routed layout. A later RTL change needs a reason from a report,
-a review or a failing test, and is recorded in ``runs/``. Tests, constraints
-and the flow may still change.
+bar, and the flow takes it to a routed layout. The core outline is frozen
+with it at 216.00 x 187.92 um (die 220.32 x 192.24 um), set in the flow
+settings and held by the floorplan check. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.
+Tests, constraints and the flow may still change within that outline.

@@ -11,3 +11,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 13_release_signoff,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,layout of run 10; tests 5a05335 (ppi reset first-frame check); release sign-off PASS: 30 passed; mutants 27 of 30 and 20 of 20; seed 2 draw 24 of 30 and 14 of 20
 14_release_signoff,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,layout of run 10; tests b3933df (step case; codec at 16 fragments; restart at 1023 pixels; lock and IRQ checks); release sign-off PASS: 30 passed; mutants 27 of 30 and 20 of 20; seed 2 draw 26 of 30 and 16 of 20
 15_frozen_outline_rebuild,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,commit d0e71f5 from a clean checkout; outline fixed at 216.00 x 187.92 um; final DEF equal to run 10's; whole sign-off PASS: 30 passed; die area goal passes (42354 um2)
+16_release_1_0,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,release 1.0: commit 4610ba3 from a clean checkout with the release bars; SIGNOFF PASS 30 passed; project checks and mutant proofs pass; views built and checked; mutants 28 of 30 and 20 of 20; seed 2 draw 28 of 30 and 17 of 20
