@@ -110,8 +110,8 @@ def group_rows(setup, hold):
     return rows
 
 
-def rst_table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
+def rst_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
@@ -137,16 +137,12 @@ def main():
             f"Sign-off run {args.run}, read from its own timing reports. Clock arrivals are the sign-off's sink "
             "figures at the register or macro clock pin, and at a port the arrival at its reference register.",
             "",
-            "Ten worst setup endpoints, func at SS",
-            rst_table(path_header, path_rows(func_ss, "max", 10)),
-            "Ten worst hold endpoints, func at FF",
-            rst_table(path_header, path_rows(func_ff, "min", 10)),
-            "Five worst setup endpoints, shift at SS",
-            rst_table(path_header, path_rows(shift_ss, "max", 5)),
-            "Five worst hold endpoints, shift at FF",
-            rst_table(path_header, path_rows(shift_ff, "min", 5)),
-            "Worst path of each port group, func (setup at SS, hold at FF; budget is the external delay)",
-            rst_table(["group", "setup path", "setup slack (ps)", "max delay (ps)",
+            rst_table("Ten worst setup endpoints, func at SS", path_header, path_rows(func_ss, "max", 10)),
+            rst_table("Ten worst hold endpoints, func at FF", path_header, path_rows(func_ff, "min", 10)),
+            rst_table("Five worst setup endpoints, shift at SS", path_header, path_rows(shift_ss, "max", 5)),
+            rst_table("Five worst hold endpoints, shift at FF", path_header, path_rows(shift_ff, "min", 5)),
+            rst_table("Worst path of each port group in func, setup at SS and hold at FF, against the external delay",
+                      ["group", "setup path", "setup slack (ps)", "max delay (ps)",
                        "hold path", "hold slack (ps)", "min delay (ps)"], group_rows(func_ss, func_ff)),
         ]
     except (ReportError, ValueError, KeyError, IndexError) as error:
