@@ -339,10 +339,10 @@ tables are collected in ``check/view_check.txt`` in the views folder.
 Result
 ~~~~~~
 
-The figures below come from ``make views`` on the run-10 layout (the final
-layout of runs 10 to 14, rebuilt here by ``make gds`` and equal to it) with
-the view scripts of commit ba5a686. They will be taken again on the closing
-run. All twelve checks passed (both modes at SS, TT and FF, each SDC and each
+The figures below come from ``make views`` in a fresh clone of commit
+4610ba3, the commit of run 16, whose rebuilt layout equals that of runs 10
+to 16. They are the same, figure for figure, as in the first run of the
+check with the view scripts of commit ba5a686. All twelve checks passed (both modes at SS, TT and FF, each SDC and each
 Liberty). The hand-off SDCs timed every input figure and every
 clock-to-output within 0.11 ps of the project's constraints, and output
 slack tighter by the common-path credit given above.
@@ -395,9 +395,9 @@ that the model cannot carry read, flat against model, 271.95 against
 515.80 ps (reset setup, SS) and 706.00 against 847.59 ps (FF), and
 576.31 against 867.80 ps (latest ``scan_out`` clock-to-output, SS).
 
-The sign-off's extraction took 12.4 minutes on 2 threads, most of it in the
-timing sessions of its parasitics check; the views and their check took
-2.5 minutes on 3 threads.
+In run 16 the whole of ``make views`` from a clean checkout, the layout
+and the sign-off's extraction included, took 14 minutes on 4 threads. Most of
+that is the timing sessions of the sign-off's parasitics check.
 
 The check was seen to fail on views written wrong on purpose:
 
