@@ -179,3 +179,12 @@ What was not run or not checked
   same clone and passed (the two-stream protocol model in 70 s with 831,070
   states, the pipeline model in 163 s); ``make model-faults`` gave a
   counterexample for each of its seven switches, in 26 s.
+
+CI trial
+--------
+
+``.ci/run`` ran in a fresh clone of commit 59323dc with an empty home folder
+and passed in about 11 minutes (model tests, unit testbenches, the
+four-state check, ``signoff run --only lock,design,bench,coverage,mutants``,
+the flow through placement with the gate, equivalence, early sign-off and
+floorplan checks). The commits after it change only this record.
