@@ -1,14 +1,41 @@
 DESIGN := avtp_vdec
 include tools/tools.mk
 
+# SPEED GRADE
+# GRADE selects a speed grade of the block (GRADE=1ghz: avtp_vdec_1ghz, core_clk at 1.000 ns); empty is release
+# 1.0. A grade has its own design description, functional SDC, settings, skew schedule, pin table and build
+# folder. It shares the frozen RTL and every other input.
+GRADE ?=
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+ifeq ($(GRADE),)
+DESIGN_JSON := design.json
 BUILD := build/flow
+SIGNOFF_ROOT := build/signoff
+SKEW_SCHEDULE := flow/skew_schedule.tcl
+GRADE_FILES :=
+# A release build called from a grade's make must not inherit the grade's settings.
+export GRADE_SETTINGS :=
+export GRADE_LATE_SETTINGS :=
+else
+DESIGN_JSON := designs/$(LEVEL).json
+BUILD := build/$(LEVEL)/flow
+SIGNOFF_ROOT := build/$(LEVEL)/signoff
+SKEW_SCHEDULE := flow/$(LEVEL)/skew_schedule.tcl
+export GRADE_SETTINGS := flow/$(LEVEL)/settings.tcl
+export GRADE_LATE_SETTINGS := flow/$(LEVEL)/late_settings.tcl
+GRADE_FILES := $(GRADE_SETTINGS) flow/$(LEVEL)/pins.tsv
+endif
+FUNC_SDC := constraints/$(LEVEL).func.sdc
 SYNTH_DIR := $(BUILD)/synth
 STAGE_DIR := $(BUILD)/stages
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR := $(BUILD)/logs
 STAMP_DIR := $(BUILD)/stamps
 
-RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+ifeq ($(RTL_SOURCES),)
+$(error no RTL files read from $(DESIGN_JSON))
+endif
 setting = $(shell echo 'source flow/settings.tcl; puts [join $$$(1)]' | tclsh)
 SLOW_LIBS := $(call setting,slow_libs)
 MACRO_LIBS := $(call setting,macro_libs)
@@ -17,12 +44,13 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-SETTINGS := flow/settings.tcl flow/stage.tcl
-CONSTRAINTS := $(wildcard constraints/*.sdc) constraints/scan_chains.tcl
+SETTINGS := flow/settings.tcl flow/stage.tcl $(GRADE_FILES)
+CONSTRAINTS := constraints/avtp_vdec.crossings.sdc $(FUNC_SDC) constraints/avtp_vdec.ports.sdc \
+  constraints/avtp_vdec.shift.sdc constraints/scan_chains.tcl
 export THREADS STAGE_DIR REPORT_DIR
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco eco_shift final gds views \
-  gate equivalence early check_floorplan picture signoff slack project-checks ci ci-flow ci-bench test-model test-units clean-flow FORCE
+  gate equivalence early check_floorplan picture signoff slack project-checks ci ci-flow ci-bench ci-grade-bench test-model test-units clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -35,7 +63,7 @@ define stamp
 endef
 
 # SYNTHESIS
-FUNC_CONSTRAINTS := constraints/avtp_vdec.func.sdc constraints/avtp_vdec.ports.sdc constraints/avtp_vdec.crossings.sdc
+FUNC_CONSTRAINTS := $(FUNC_SDC) constraints/avtp_vdec.ports.sdc constraints/avtp_vdec.crossings.sdc
 SYNTH_INPUTS := $(RTL_SOURCES) tools/synth.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)
 $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_SOURCES))
@@ -72,7 +100,7 @@ $(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb))
 
 # CLOCK TREE TO FINAL DATABASE
 # The later stages also read their own settings and the skew schedule, and load both corners.
-LATE_SETTINGS := flow/late_settings.tcl flow/late_stage.tcl flow/skew_schedule.tcl
+LATE_SETTINGS := flow/late_settings.tcl flow/late_stage.tcl $(SKEW_SCHEDULE) $(if $(GRADE),$(GRADE_LATE_SETTINGS))
 late_setting = $(shell echo 'source flow/settings.tcl; source flow/late_settings.tcl; puts [join $$$(1)]' | tclsh)
 $(eval $(call layout_stage,cts,cts,$(STAGE_DIR)/placed.odb $(LATE_SETTINGS)))
 $(eval $(call layout_stage,global_route,global_route,$(STAGE_DIR)/cts.odb $(LATE_SETTINGS)))
@@ -101,13 +129,13 @@ gds: $(GDS)
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VIEW_PARASITICS := build/signoff/views/parasitics
+VIEW_PARASITICS := $(SIGNOFF_ROOT)/views/parasitics
 view_session = VIEW_DIR=$(VIEW_DIR) $(2) $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(3).log 2>&1 \
   || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }
 
 $(VIEW_PARASITICS)/SS.spef: $(GDS)
 	@mkdir -p $(LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out build/signoff/views \
+	signoff run signoff/$(LEVEL).toml --only parasitics -j $(THREADS) --out $(SIGNOFF_ROOT)/views \
 	  > $(LOG_DIR)/view_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/view_parasitics.log; exit 1; }
 
 views: $(GDS) $(VIEW_PARASITICS)/SS.spef
@@ -153,23 +181,48 @@ view-check:
 	if [ $$status -ne 0 ]; then echo "view-check: FAIL"; exit 1; fi; \
 	echo "view-check: PASS"
 
+# ABSTRACT AND ITS CHECK
+# A speed grade takes release 1.0's slot at the top, so its abstract must equal the release's in outline, pins,
+# pin layers and shapes. LEF_MOVE_PIN=NAME moves one pin of the grade's copy, to see the check fail.
+ABSTRACT_DIR := $(BUILD)/abstract
+LEF_MOVE_PIN ?=
+.PHONY: abstract lef-check
+abstract: $(ABSTRACT_DIR)/$(DESIGN).lef
+$(ABSTRACT_DIR)/$(DESIGN).lef: $(STAGE_DIR)/final.odb flow/view_abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
+	$(call view_session,view_abstract,VIEW_DIR=$(ABSTRACT_DIR),abstract)
+
+# The grade's pin table is generated from release 1.0's abstract and committed.
+.PHONY: pin-table
+pin-table:
+	@test -n "$(GRADE)" || { echo "pin-table: no speed grade selected (GRADE=...)"; exit 1; }
+	$(MAKE) --no-print-directory GRADE= abstract
+	python3 scripts/pin_table.py build/flow/abstract/$(DESIGN).lef --out flow/$(LEVEL)/pins.tsv
+
+lef-check:
+	@test -n "$(GRADE)" || { echo "lef-check: FAIL no speed grade selected (GRADE=...)"; exit 1; }
+	$(MAKE) --no-print-directory GRADE= abstract
+	$(MAKE) --no-print-directory abstract
+	python3 scripts/check_lef.py --release build/flow/abstract/$(DESIGN).lef --grade $(ABSTRACT_DIR)/$(DESIGN).lef \
+	  $(if $(LEF_MOVE_PIN),--move-pin '$(LEF_MOVE_PIN)')
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
 # outline, which read the sign-off's parasitics, the scan shift, the four-state check and the mutant proofs.
-SIGNOFF_DIR := build/signoff/full
+SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) --no-print-directory project-checks SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
 	  exit $$status
 
 slack: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical --out build/signoff/slack \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only slack,electrical --out $(SIGNOFF_ROOT)/slack \
 	  > $(LOG_DIR)/slack.log 2>&1; status=$$?; tail -1 $(LOG_DIR)/slack.log; exit $$status
 
-SPEF_DIR ?= build/signoff/full/parasitics
+SPEF_DIR ?= $(SIGNOFF_ROOT)/full/parasitics
 project-checks:
 	@mkdir -p $(SIGNOFF_CHECK_DIR)
 	for corner in ss ff; do \
@@ -178,18 +231,19 @@ project-checks:
 	    || { tail -20 $(LOG_DIR)/clock_figures_$$corner.log; exit 1; }; \
 	done
 	status=0; \
-	python3 scripts/check_clocks.py --figures $(SIGNOFF_CHECK_DIR) --schedule flow/skew_schedule.tcl || status=1; \
+	python3 scripts/check_clocks.py --figures $(SIGNOFF_CHECK_DIR) --schedule $(SKEW_SCHEDULE) || status=1; \
 	python3 scripts/check_cells.py --def $(STAGE_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(if $(GRADE),$(MAKE) --no-print-directory lef-check || status=1;) \
 	exit $$status
 
 # CI GATE
 # Both modes' constraints on the placed design, the equivalence of its netlist with the RTL, the early
 # sign-off on its DEF and the floorplan and scan targets.
 gate: $(STAGE_DIR)/placed.odb
-	GATE_SDC=constraints/avtp_vdec.func.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_func.log 2>&1 \
+	GATE_SDC=$(FUNC_SDC) $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_func.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/gate_func.log; exit 1; }
 	GATE_SDC=constraints/avtp_vdec.shift.sdc $(LAYOUT) flow/gate.tcl > $(LOG_DIR)/gate_shift.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/gate_shift.log; exit 1; }
@@ -209,7 +263,7 @@ equivalence: $(STAGE_DIR)/placed.odb
 	@tail -3 $(EQUIV_DIR)/run.log
 
 early: $(STAGE_DIR)/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/placed.def > $(LOG_DIR)/early.log 2>&1 \
+	signoff run signoff/$(LEVEL).toml --early $(STAGE_DIR)/placed.def > $(LOG_DIR)/early.log 2>&1 \
 	  || { tail -40 $(LOG_DIR)/early.log; exit 1; }
 	@tail -1 $(LOG_DIR)/early.log
 
@@ -236,10 +290,16 @@ test-units:
 	  || { tail -20 build/unit_$$(basename $$(dirname $$test))_$$(basename $$test .sh).log; exit 1; }; done
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_ROOT)/ci
+
+# The speed grade's bench runs at its own period; its coverage and mutants run in its make signoff.
+ci-grade-bench:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j 4 --out $(SIGNOFF_ROOT)/ci
 
 ci: test-model test-units xcheck ci-bench
 	$(MAKE) ci-flow
+	$(MAKE) GRADE=1ghz ci-grade-bench
+	$(MAKE) GRADE=1ghz ci-flow
 
 ci-flow: place
 	$(MAKE) gate

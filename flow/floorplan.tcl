@@ -140,6 +140,17 @@ foreach {clock first last} $scan_chains {
   set_io_pin_constraint -pin_names $names -region [south_span {*}[dict get $scan_spans $clock]]
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+# A speed grade takes the pins of release 1.0 from its table, so that it fits the same slot at the top.
+if {[info exists pin_table]} {
+  set table [open $pin_table]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  }
+  close $table
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+}
 
 save_stage floorplan

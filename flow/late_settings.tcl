@@ -56,3 +56,6 @@ set slvt_max_share 0.28          ;# SLVT cells over all cells
 set hold_max_area_share 0.08     ;# hold buffers over the standard-cell area
 set final_max_utilization 0.65   ;# cells, taps and macros over the core, after the last repair
 set core_max_aspect 1.3
+
+# SPEED GRADE
+if {[info exists ::env(GRADE_LATE_SETTINGS)] && $::env(GRADE_LATE_SETTINGS) ne ""} { source $::env(GRADE_LATE_SETTINGS) }

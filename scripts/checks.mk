@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-CHECK_DIR := build/checks
+CHECK_DIR := $(patsubst %/flow,%,$(BUILD))/checks
 CHECK_THREADS := 4
 KIT_VERILOG = $(call setting,platform_dir)/verilog
 

@@ -6,6 +6,8 @@ FIGURE_THREADS := 2
 FIGURE_DATABASE ?= $(STAGE_DIR)/final.odb
 FIGURE_NETLIST ?= $(SYNTH_DIR)/netlist.v
 RUN ?= $(notdir $(SIGNOFF_DIR))
+# A speed grade's tables go to a folder of its own.
+FIGURE_OUT := doc/generated$(if $(GRADE),/$(LEVEL))
 FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
   $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST)
 
@@ -26,5 +28,5 @@ figures:
 
 	python3 scripts/figures/write_tables.py --run $(RUN) --signoff $(SIGNOFF_DIR) --figures $(FIGURE_DIR)/layout \
 	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
-	  --schedule flow/skew_schedule.tcl --settings flow/settings.tcl flow/late_settings.tcl --out doc/generated
-	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out doc/generated/worst_paths.rst
+	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT)
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out $(FIGURE_OUT)/worst_paths.rst
