@@ -40,9 +40,11 @@ build tb_stitch "$here/tb_stitch.sv" "$here/fakeram_256x128.sv" "$root/rtl/line_
   "$root/rtl/ycocg_rgb.sv" "$root/rtl/sram_256x128.sv"
 
 run tb_csi2_tx csi2_tx +verilator+seed+1
-run tb_stitch stitch_960_full +verilator+seed+2 +width=960 +sink=0
+# With an always-ready sink the colour conversion takes a pixel pair every cycle, so a line leaves at about
+# 1.45 pixels a cycle; a conversion that stalls every second pair gives 1.0.
+run tb_stitch stitch_960_full +verilator+seed+2 +width=960 +sink=0 +min_rate=1.4
 run tb_stitch stitch_960_ppi +verilator+seed+3 +width=960 +sink=1
-run tb_stitch stitch_1023_full +verilator+seed+4 +width=1023 +sink=0
+run tb_stitch stitch_1023_full +verilator+seed+4 +width=1023 +sink=0 +min_rate=1.4
 run tb_stitch stitch_1023_ppi +verilator+seed+9 +width=1023 +sink=1
 run tb_stitch stitch_1020_stalls +verilator+seed+5 +width=1020 +sink=2 +busy=20
 run tb_stitch stitch_963_busy +verilator+seed+6 +width=963 +sink=1 +busy=40

@@ -257,6 +257,7 @@ module tb_stitch;
   int line_start_cycle = 0;
   int min_lead = 1 << 30;
   real slowest = 1.0e9;
+  real min_rate = 0.0;      // least line output rate with an always-ready sink, pixels a cycle
 
   // Sampled on the falling edge, when the counts of the last rising edge are settled.
   always @(negedge clk) begin
@@ -345,6 +346,7 @@ module tb_stitch;
     void'($value$plusargs("width=%d", width));
     void'($value$plusargs("sink=%d", sink_mode));
     void'($value$plusargs("busy=%d", engine_busy));
+    void'($value$plusargs("min_rate=%f", min_rate));
     $display("width %0d, sink mode %0d, engine busy %0d%%", width, sink_mode, engine_busy);
 
     add_command(0, 0, 1, 1, 0, 0);
@@ -394,6 +396,7 @@ module tb_stitch;
     $display("%0d entries checked, smallest lead %0d pixels, engine stalls %0d and %0d cycles",
              received, min_lead, stalled_cycles[0], stalled_cycles[1]);
     if (sink_mode == 0 && engine_busy == 0) $display("slowest line output %0.3f pixels a cycle", slowest);
+    if (slowest < min_rate) fail($sformatf("slowest line output %0.3f pixels a cycle, under %0.3f", slowest, min_rate));
     if (sink_mode == 1) $display("PPI-paced sink, %0d empty slots", dry_slots);
     if (errors == 0) begin
       $display("PASS tb_stitch");
