@@ -145,3 +145,72 @@ Testbench runs are named by their plusarg (``test=...``), see *Testbench*.
        reassembly commits a range, and keeps a newly taken slot, only on
        good.
      - ``test=faults`` (bad FCS), the Murphi pipeline model
+
+Speed grade avtp_vdec_1ghz
+--------------------------
+
+The plan of the speed grade (``core_clk`` at 1.000 ns on release 1.0's
+outline) had a review of its own, from the requirements, the plan and release
+1.0's measured figures, with cases worked by reading and arithmetic and
+nothing run. It found the five cases below and no eased requirement. The
+setup of ``ptp_time_ns`` at 1 GHz, the stitch memory's ``ce_in``, 830 ps for
+the logic behind the macro read data, the latest sink against 350 ps and IR
+drop scaled to about 78 mW were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The failing set was taken from release 1.0's ten worst SS endpoints
+       (+131.7 to +160.9 ps), six of them in one VLC. Every endpoint under
+       176.5 ps fails at 1 GHz, and under 186.5 ps once repair's 10 ps margin
+       is counted, and the max-delay bounds shrink with the period too.
+     - serious
+     - The failing set is read from the whole SS report of the frozen RTL
+       placed at 1.000 ns, bounds included, grouped by unit and register.
+     - run 17: no endpoint under +10 ps after the tree, and release 1.0's
+       130 endpoints under 186.5 ps, in 21 groups, followed into the grade's
+       sign-off (worst +63.8 ps)
+   * - G2
+     - The lane dispatch (``rep_rd[0]`` to ``disp_adv[0]``, -33.3 ps projected)
+       would need a register group about 48 ps late, which the release's
+       tree step can't build, and which costs about 30 ps of hold at FF.
+     - serious
+     - The path is closed inside the unit first. A register group only with
+       a tree step of the grade's own, its target set with the tolerance and
+       its hold cost counted at FF in both modes.
+     - the grade's SS report on the dispatch endpoints: ``disp_adv`` at
+       +121.5 ps and ``base_product`` at +117.2 ps with no group (run 17),
+       so none is built
+   * - G3
+     - The plan kept one macro group near 105 ps early, but the line buffers'
+       gated clock can't be that early (release 1.0 landed them at -74.4 to
+       -75.1 ps).
+     - minor
+     - The grade's schedule keeps both groups, ``sram`` at -105 ps and
+       ``line`` at -80 ps.
+     - the grade's schedule table with achieved latencies (run 19) and its
+       clock schedule check
+   * - G4
+     - The ``core_clk`` period stood only in the release's functional SDC,
+       and the crossing and reset bounds follow that file's clock table.
+     - minor
+     - The grade has its own functional SDC at 1.000 ns that sources the
+       shared port and crossing files. The shift SDC is shared.
+     - the grade's gate check in CI (every endpoint constrained, no
+       constraint matching nothing) and its hand-off SDC check
+   * - G5
+     - A restructured dispatch decision may leave the equivalence checker
+       without an answer, as a lane mutant did in release 1.0.
+     - minor
+     - A changed unit keeps its registers and changes only the logic between
+       them, with an induction proof where the checker gives no answer.
+     - no unit changed, since the flow at 1.000 ns met the failing set
+       (run 17). The equivalence job in CI proves the grade's placed netlist
+       equal to the frozen RTL (runs 18 and 19).
