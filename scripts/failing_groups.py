@@ -37,13 +37,13 @@ def group_of(endpoint):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="sta.tsv of the earlier sign-off at SS")
-    parser.add_argument("--after", required=True, help="sta.tsv of the later sign-off at SS")
+    parser.add_argument("--after", help="sta.tsv of the later sign-off at SS; the earlier one if not given")
     parser.add_argument("--bound-ps", type=float, required=True, help="endpoints of the earlier report under this slack")
     parser.add_argument("--shift-ps", type=float, default=0.0, help="period cut, subtracted for the projection")
     args = parser.parse_args()
     try:
         before = endpoint_slacks(args.before)
-        after = endpoint_slacks(args.after)
+        after = endpoint_slacks(args.after) if args.after else before
     except (OSError, ValueError) as error:
         print(f"failing_groups: FAIL {error}")
         return 1
