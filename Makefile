@@ -181,6 +181,19 @@ view-check:
 	if [ $$status -ne 0 ]; then echo "view-check: FAIL"; exit 1; fi; \
 	echo "view-check: PASS"
 
+# FAILING SET
+# Setup endpoints of a stage's database under a slack bound at SS, with the stage's own parasitics.
+FAILING_STAGE ?= cts
+FAILING_BOUND_PS ?= 10
+FAILING_DIR := $(BUILD)/failing
+.PHONY: failing-set
+failing-set: $(STAGE_DIR)/$(FAILING_STAGE).odb
+	@mkdir -p $(FAILING_DIR)
+	FAILING_STAGE=$(FAILING_STAGE) FAILING_BOUND_PS=$(FAILING_BOUND_PS) \
+	  FAILING_TABLE=$(FAILING_DIR)/$(FAILING_STAGE)_$(FAILING_BOUND_PS).tsv $(LAYOUT) scripts/failing_set.tcl \
+	  > $(FAILING_DIR)/$(FAILING_STAGE)_$(FAILING_BOUND_PS).log 2>&1 || { tail -20 $(FAILING_DIR)/$(FAILING_STAGE)_$(FAILING_BOUND_PS).log; exit 1; }
+	@grep "^failing_set:" $(FAILING_DIR)/$(FAILING_STAGE)_$(FAILING_BOUND_PS).log
+
 # ABSTRACT AND ITS CHECK
 # A speed grade takes release 1.0's slot at the top, so its abstract must equal the release's in outline, pins,
 # pin layers and shapes. LEF_MOVE_PIN=NAME moves one pin of the grade's copy, to see the check fail.
