@@ -418,6 +418,61 @@ The check was seen to fail on views written wrong on purpose:
 Not checked: the LEF and GDS views (the sign-off's layout checks cover the
 layout they come from), and the views in a real top with its own clock tree.
 
+Speed grade avtp_vdec_1ghz
+--------------------------
+
+The speed grade is the same block for the same slot with ``core_clk`` at
+1.000 ns. Its ports, pin positions, outline, macros, power grid, scan chains
+and test modes are release 1.0's, and its abstract equals release 1.0's in
+size, pins, pin layers and shapes (``make GRADE=1ghz lef-check``). The RTL is
+the frozen RTL. What differs for the top:
+
+- ``core_clk`` has a period of 1.000 ns in functional mode. The port budgets
+  are unchanged in ps, so ``ptp_time_ns`` keeps its 470 ps input delay against
+  the shorter period.
+- The bounds that follow the clock table shrink with it: every crossing
+  between ``core_clk`` and another clock, and the assertion bound of
+  ``core_rst_n``, are 1000 ps.
+- Dynamic power rises with the clock, to 73.9 mW on the workload (66.1 mW in
+  release 1.0), with a static drop of 0.77% (run 18).
+
+The top balances its clock to the mean ``core_clk`` latency at the port
+registers, as for release 1.0. The grade's figure is within 1 ps of the
+release's at SS, so one balance serves either grade. At FF it is 8.4 ps
+earlier, well inside the 15 ps that we aimed for at SS.
+
+.. include:: generated/avtp_vdec_1ghz/latency.rst
+
+``make GRADE=1ghz views`` writes the grade's views under
+``build/avtp_vdec_1ghz/flow/views`` with the same names and the same scripts as
+release 1.0's, from the grade's functional SDC and the shared shift SDC, and
+``make view-check`` checks them in the same way. On the layout of run 18 all
+twelve checks passed. The hand-off SDCs timed every input figure and every
+clock-to-output within 0.47 ps of the project's constraints, and output slack
+tighter by the common-path credit (15.45 ps at most). The largest difference of a Liberty
+model from flat timing was +2.26 ps (``ptp_time_ns`` hold, TT).
+
+Liberty check of the grade, functional mode, SS (run 18):
+
+===========  ==========  =========  ==========  ==========  =========  ======
+group        figure      flat (ps)  model (ps)  difference  tolerance  result
+===========  ==========  =========  ==========  ==========  =========  ======
+rx_axis      setup       3272.87    3272.95     +0.08       ±5.00      pass
+rx_axis      hold        55.49      55.35       -0.14       ±5.00      pass
+ptp_time_ns  setup       254.81     254.24      -0.57       ±5.00      pass
+ptp_time_ns  hold        49.73      50.78       +1.05       ±5.00      pass
+ppi_ready    setup       1035.92    1035.97     +0.05       ±5.00      pass
+ppi_ready    hold        59.46      59.37       -0.09       ±5.00      pass
+apb_in       setup       5073.22    5073.02     -0.20       ±5.00      pass
+apb_in       hold        58.55      58.35       -0.20       ±5.00      pass
+ppi_out      output_max  405.33     405.83      +0.50       ±5.00      pass
+ppi_out      output_min  285.00     285.16      +0.16       ±5.00      pass
+apb_out      output_max  526.09     526.96      +0.87       ±5.00      pass
+apb_out      output_min  305.34     305.40      +0.06       ±5.00      pass
+irq          output_max  427.67     428.35      +0.68       ±5.00      pass
+irq          output_min  358.27     358.30      +0.03       ±5.00      pass
+===========  ==========  =========  ==========  ==========  =========  ======
+
 RTL freeze
 ----------
 

@@ -533,3 +533,90 @@ count and area of hold buffers at the macro inputs. The figures come from
 sign-off's SPEF, one corner a session. The 65% ceiling leaves rows free for
 an ECO, since the placed design stands at 58% and the tree and repair add
 about a point.
+
+Speed grade avtp_vdec_1ghz
+--------------------------
+
+The speed grade runs ``core_clk`` at 1.000 ns on release 1.0's floorplan:
+the same outline, macro placement and orientation, power grid, scan chains
+and pin positions. Its own files are the design description
+(``designs/avtp_vdec_1ghz.json``), the functional SDC
+(``constraints/avtp_vdec_1ghz.func.sdc``), the settings that differ and the
+skew schedule (``flow/avtp_vdec_1ghz/``), and ``make GRADE=1ghz`` builds it
+in ``build/avtp_vdec_1ghz``. The RTL, the shift SDC and every script are
+shared. The release's final DEF still rebuilds byte for byte.
+
+Pins
+~~~~
+
+The pin placer chooses tracks from the netlist, and on the grade's netlist it
+moved 269 of the 351 signal pins (run 17). The grade's floorplan therefore
+places every signal pin from ``flow/avtp_vdec_1ghz/pins.tsv``, which ``make
+GRADE=1ghz pin-table`` writes from release 1.0's abstract, and ``make
+GRADE=1ghz lef-check`` holds the grade's abstract to the release's in size,
+pins, pin layers and shapes and obstructed layers. The check failed as it
+should on a pin moved by one M5 pitch (``LEF_MOVE_PIN``).
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+Uncertainty, derates and port budgets are release 1.0's, so every
+``core_clk`` path loses the 176.5 ps by which the period shrinks.
+
+- A register-to-register path has 1000 - 35 = 965 ps less setup, with 5%
+  late and early derates, and repair aims 10 ps above that.
+- The read paths start 240 ps after the macro clock, which comes 105 ps
+  early, so the logic behind the read data keeps 1000 - 35 - 240 + 105 =
+  830 ps.
+- The paths into the macros end 105 ps early. The tightest, into the stitch
+  memory's address, kept +159.0 ps at SS (run 18, +221.1 ps in release 1.0).
+- ``ptp_time_ns`` keeps its 470 ps input delay and so has 495 ps inside the
+  block. It kept +254.2 ps (run 18).
+- Every crossing bound with ``core_clk`` and the bound of ``core_rst_n``
+  are the smaller period, now 1000 ps, as the shared constraint files derive
+  them from the grade's clock table.
+
+Failing set and fixes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's SS report had 130 endpoints under 186.5 ps, which would fail at
+1 GHz once repair's margin is counted, in 21 groups: the VLC word alignment
+(``word0``, ``word1``, ``predicted_size``), the reconstruction loop
+(``loop_gradient``, ``left``), the lane dispatch and ``base_product``, the
+media clock (``op_err``, ``op_pred``, ``period_new``, ``due``,
+``locked_due``), the stitch state, the colour conversion and the reassembly
+controller's completion. The worst was projected at -44.8 ps.
+
+The frozen RTL placed at 1.000 ns had no endpoint under +10 ps after the tree,
+max-delay bounds included, and every one of those groups kept +63.8 ps or more
+in the sign-off (run 17, which lists them). Synthesis and repair stop on each
+path once it meets the period they are given, so the release's slack on these
+paths showed where the 850 MHz repair stopped rather than how deep their
+logic is. At 1 GHz the same operators came out faster, with 1.8% SLVT cells.
+We therefore changed no unit, built no register group and added no timing
+exception. The grade's netlist is proved equal to the frozen RTL by the
+flow's equivalence job.
+
+After the pins were fixed (run 18), the worst SS setup endpoints are:
+
+.. list-table:: Worst setup groups at SS, run 18
+   :header-rows: 1
+
+   * - endpoints
+     - count under +100 ps
+     - worst (ps)
+   * - ``u_media_clock.due`` from the configuration register ``cfg_ptp_time``
+     - 3
+     - +48.7
+   * - ``u_ycocg_rgb.b_data``
+     - 17
+     - +62.6
+   * - ``u_reasm_ctrl.slot_state`` from a lane's ``free_slot``
+     - 40
+     - +66.0
+   * - ``u_recon.left``
+     - 25
+     - +74.9
+   * - chroma VLC ``word0``, ``word1``, ``size``, ``predicted_size``
+     - 30
+     - +75.0

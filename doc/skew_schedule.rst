@@ -154,3 +154,35 @@ How the flow builds it
   the sign-off, where the placement estimate was off by up to 16 ps.
 - ``scripts/check_clocks.py`` holds the routed layout to the schedule with
   the sign-off's parasitics (``make signoff``).
+
+Speed grade avtp_vdec_1ghz
+--------------------------
+
+The grade's schedule is ``flow/avtp_vdec_1ghz/skew_schedule.tcl``. It was
+written before the grade's first tree and has the same groups and offsets as
+release 1.0's, for these reasons at 1.000 ns:
+
+- The read paths keep 1000 - 35 - 240 + 105 = 830 ps for the logic behind
+  the read data, which needs well under that (the routed read paths kept at
+  least 680 ps of slack at 1176.5 ps).
+- The paths into the macros lose the 176.5 ps of the period. The tightest,
+  into the stitch memory, had 221.1 ps in release 1.0, so the 105 ps offset
+  still leaves it about 45 ps. A later macro clock would give these paths
+  more, but hold at the macro inputs needs the same 58 ps at FF as before,
+  and the offset is what covers it without hold buffers.
+- The line buffers can't be clocked earlier than about 80 ps before the base
+  mean behind their engine clock gate, so they keep their own group at -80 ps
+  rather than the sram group's -105 ps.
+- No register group is added. The lane dispatch, which the plan expected to
+  need one, kept +121.5 ps without it (run 17), and the grade's worst path
+  after the tree was +34.9 ps at the placement estimate.
+
+The placed and routed grade confirmed the offsets: with them, the tree and
+its trimming landed every macro within tolerance, and no hold buffer sits at a
+macro input (run 18). The figures of the grade's closing run are:
+
+.. include:: generated/avtp_vdec_1ghz/skew_schedule.rst
+
+The base group's mean stays within 1 ps of release 1.0's at SS (the mean at
+the 32 port registers is 267.7 ps in run 18, against 268.4 ps), since the
+tree settings, the outline and the register placement regions are the same.
