@@ -12,3 +12,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 14_release_signoff,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,layout of run 10; tests b3933df (step case; codec at 16 fragments; restart at 1023 pixels; lock and IRQ checks); release sign-off PASS: 30 passed; mutants 27 of 30 and 20 of 20; seed 2 draw 26 of 30 and 16 of 20
 15_frozen_outline_rebuild,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,commit d0e71f5 from a clean checkout; outline fixed at 216.00 x 187.92 um; final DEF equal to run 10's; whole sign-off PASS: 30 passed; die area goal passes (42354 um2)
 16_release_1_0,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,release 1.0: commit 4610ba3 from a clean checkout with the release bars; SIGNOFF PASS 30 passed; project checks and mutant proofs pass; views built and checked; mutants 28 of 30 and 20 of 20; seed 2 draw 28 of 30 and 17 of 20
+17_grade_frozen_rtl,signoff slack,43.3,0.0,10.1,13 tracks on 13 edges,0,13895,speed grade avtp_vdec_1ghz: frozen RTL at 1.000 ns; no endpoint under +10 ps after the tree; release 1.0's 130 endpoints under 186.5 ps keep +63.8 ps or more; own pin placement failed the abstract check (269 differences)
+18_grade_signoff,signoff,48.7,0.0,9.7,13 tracks on 13 edges,0,13879,speed grade with release 1.0's pins (commit 790564a); whole sign-off PASS without the release bars: 29 passed; project checks and abstract check pass; mutants 28 of 30 and 19 of 20
