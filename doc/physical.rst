@@ -525,6 +525,9 @@ target when over its limit.
    * - cells, taps and macros over the core after the last repair
      - 65%
      - ``scripts/check_cells.py``
+   * - the speed grade's abstract against release 1.0's (grade only)
+     - equal outline, pins, pin layers and shapes, obstructed layers
+     - ``scripts/check_lef.py``
 
 The checks also print the mean ``core_clk`` latency at the registers behind
 ``ptp_time_ns`` at SS and FF, which a top balances its clock to, and the

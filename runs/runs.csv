@@ -14,3 +14,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 16_release_1_0,signoff,131.7,0.0,11.0,1 track on 1 edge,0,13963,release 1.0: commit 4610ba3 from a clean checkout with the release bars; SIGNOFF PASS 30 passed; project checks and mutant proofs pass; views built and checked; mutants 28 of 30 and 20 of 20; seed 2 draw 28 of 30 and 17 of 20
 17_grade_frozen_rtl,signoff slack,43.3,0.0,10.1,13 tracks on 13 edges,0,13895,speed grade avtp_vdec_1ghz: frozen RTL at 1.000 ns; no endpoint under +10 ps after the tree; release 1.0's 130 endpoints under 186.5 ps keep +63.8 ps or more; own pin placement failed the abstract check (269 differences)
 18_grade_signoff,signoff,48.7,0.0,9.7,13 tracks on 13 edges,0,13879,speed grade with release 1.0's pins (commit 790564a); whole sign-off PASS without the release bars: 29 passed; project checks and abstract check pass; mutants 28 of 30 and 19 of 20
+19_release_1_1,signoff,48.7,0.0,9.7,13 tracks on 13 edges,0,13879,release 1.1: commit f1d28bb from a clean checkout; release 1.0 rebuilt byte for byte and SIGNOFF PASS with the release bars (30 passed); speed grade avtp_vdec_1ghz SIGNOFF PASS with the release bars (30 passed); project checks pass for both; grade figures in this row
