@@ -446,13 +446,14 @@ earlier, well inside the 15 ps that we aimed for at SS.
 ``make GRADE=1ghz views`` writes the grade's views under
 ``build/avtp_vdec_1ghz/flow/views`` with the same names and the same scripts as
 release 1.0's, from the grade's functional SDC and the shared shift SDC, and
-``make view-check`` checks them in the same way. On the layout of run 18 all
-twelve checks passed. The hand-off SDCs timed every input figure and every
+``make view-check`` checks them in the same way. In the checkout of run 19
+(commit f1d28bb) ``make GRADE=1ghz views`` took 9 minutes at 4 threads, and
+all twelve checks passed with the same tables as on the build of run 18. The hand-off SDCs timed every input figure and every
 clock-to-output within 0.47 ps of the project's constraints, and output slack
 tighter by the common-path credit (15.45 ps at most). The largest difference of a Liberty
 model from flat timing was +2.26 ps (``ptp_time_ns`` hold, TT).
 
-Liberty check of the grade, functional mode, SS (run 18):
+Liberty check of the grade, functional mode, SS (run 19):
 
 ===========  ==========  =========  ==========  ==========  =========  ======
 group        figure      flat (ps)  model (ps)  difference  tolerance  result

@@ -111,6 +111,19 @@ by ``make GRADE=1ghz figures SIGNOFF_DIR=build/avtp_vdec_1ghz/signoff/full
 RUN=19`` in the same checkout. They equal those of run 18 except for the
 run's name.
 
+In the same checkout ``make GRADE=1ghz views`` then built the grade's
+hand-off views in 9 minutes at 4 threads, and all twelve checks passed, with
+tables equal to those on run 18's build::
+
+    view_check: sdc func SS: PASS, 23 figures
+    view_check: model func SS: PASS, 14 figures
+    view_check: model func FF: PASS, 14 figures
+    view_check: model shift FF: PASS, 18 figures
+    view-check: PASS
+
+``scripts/check_lef.py`` also passed on the grade's hand-off LEF against
+release 1.0's of run 16.
+
 Not run here: the seed-2 mutant draws (run 16 for release 1.0, run 18's
 layout for the grade), release 1.0's hand-off views (run 16, whose layout
 this is) and a flat timing of the grade's views inside a real top.
