@@ -96,6 +96,14 @@ into the media clock's ``due`` (+48.7 ps). The stitch memory's address
 paths, which were worst after the tree in run 17, kept +159.0 ps once the pins
 stood where release 1.0 has them.
 
+The picture is ``make GRADE=1ghz picture PICTURE=final``, scaled to 560
+pixels wide. Placement differs from release 1.0's, while macros, pins and
+the power grid are the same.
+
+.. figure:: 18_grade_final_layout.png
+
+   The final layout of run 18, the speed grade.
+
 Mutants
 -------
 
