@@ -127,3 +127,7 @@ release 1.0's of run 16.
 Not run here: the seed-2 mutant draws (run 16 for release 1.0, run 18's
 layout for the grade), release 1.0's hand-off views (run 16, whose layout
 this is) and a flat timing of the grade's views inside a real top.
+
+CI (``.ci/run``, which runs ``make ci``) passed on commit b5feb46, the
+README's declaration of this release, in a fresh clone with an empty HOME in
+13 minutes 57 seconds, both grades' parts included.
