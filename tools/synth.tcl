@@ -25,8 +25,13 @@ set_reset_inputs {core_rst_n rx_rst_n ppi_rst_n apb_rst_n}
 read_rtl -top $design -ignore_assertions {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $sdc_func
 
+# CLOCK GATES
+# Gates inferred from register enables; the hints let the equivalence check take them as enables.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+
 # BUILD
 synthesize -effort medium -stages $out/stages
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt

@@ -22,7 +22,8 @@ define write_reference
 endef
 
 # Equivalence job: scan_en low puts every scan flop on its data input; with four clocks the glitch and
-# crossing rule is off, since the crossings are judged by sign-off.
+# crossing rule is off, since the crossings are judged by sign-off. The inferred clock gates are proved as
+# the enables that synthesis took them from, by its hints.
 define equivalence_job
 	@printf '%s\n' \
 	  "input_paths:" \
@@ -37,7 +38,8 @@ define equivalence_job
 	  "clock: [core_clk, rx_clk, ppi_clk, apb_clk]" \
 	  "constants: {scan_en: 0}" \
 	  "control_rule: off" \
-	  "hints: ['stages']" \
+	  "hints: ['hints']" \
+	  "clock_gates: as_enables" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" \
