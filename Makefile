@@ -70,7 +70,7 @@ $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 
 $(SYNTH_DIR)/netlist.v: $(STAMP_DIR)/synth
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1
 	$(call elaborate_rtl,$(SYNTH_DIR)/elaborated.v)
 	python3 flow/wrapper_map.py $(SYNTH_DIR)/elaborated.v $(DESIGN) $(SYNTH_DIR)/wrappers.tsv
@@ -96,13 +96,13 @@ $(eval $(call layout_stage,pdn,pdn,$(STAGE_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(STAGE_DIR)/pdn.odb $(SYNTH_DIR)/wrappers.tsv))
 $(eval $(call layout_stage,global_place,global_place,$(STAGE_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(STAGE_DIR)/global_place.odb $(SYNTH_DIR)/wrappers.tsv))
-$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb flow/clock_gates.tcl))
 
 # CLOCK TREE TO FINAL DATABASE
 # The later stages also read their own settings and the skew schedule, and load both corners.
 LATE_SETTINGS := flow/late_settings.tcl flow/late_stage.tcl $(SKEW_SCHEDULE) $(if $(GRADE),$(GRADE_LATE_SETTINGS))
 late_setting = $(shell echo 'source flow/settings.tcl; source flow/late_settings.tcl; puts [join $$$(1)]' | tclsh)
-$(eval $(call layout_stage,cts,cts,$(STAGE_DIR)/placed.odb $(LATE_SETTINGS)))
+$(eval $(call layout_stage,cts,cts,$(STAGE_DIR)/placed.odb flow/clock_gates.tcl $(LATE_SETTINGS)))
 $(eval $(call layout_stage,global_route,global_route,$(STAGE_DIR)/cts.odb $(LATE_SETTINGS)))
 $(eval $(call layout_stage,route,routed,$(STAGE_DIR)/global_route.odb $(LATE_SETTINGS)))
 $(eval $(call layout_stage,eco,eco,$(STAGE_DIR)/routed.odb $(LATE_SETTINGS)))
@@ -266,7 +266,7 @@ EQUIV_DIR := $(BUILD)/equivalence
 equivalence: $(STAGE_DIR)/placed.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/layout
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/hints
 	$(LAYOUT) flow/equivalence_netlist.tcl > $(LOG_DIR)/equivalence_netlist.log 2>&1
 	cp $(STAGE_DIR)/equivalence.v $(EQUIV_DIR)/layout/netlist.v
 	$(call write_reference,$(EQUIV_DIR)/reference/ref.v)

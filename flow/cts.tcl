@@ -37,17 +37,35 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# GATE BRANCHES
+# The inferred gates of each clock net, and each engine, get a branch of their own (see flow/clock_gates.tcl).
+source flow/clock_gates.tcl
+set branches [gate_branches]
+puts "cts: [llength [inferred_gates]] inferred clock gates on [dict size $branches] branches"
+
 # TREES
 # core_clk, rx_clk, ppi_clk and apb_clk, each from its port, with the gated engine branches balanced in.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing \
+  -clk_nets [concat {core_clk rx_clk ppi_clk apb_clk} [lmap net [dict keys $branches] { $net getName }]]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# BRANCHES ON THE TRUNK
+set branch_targets [join_branches $branches]
+set table [open $::env(REPORT_DIR)/cts_clock_gates.tsv w]
+puts $table "gate\tmaster\tregisters\tclock_pin_ps\tregisters_ps"
+foreach gate [inferred_gates] {
+  set sinks [sinks_behind [[$gate findITerm GCLK] getNet]]
+  puts $table [join [list [plain_name [$gate getName]] [[$gate getMaster] getName] [llength $sinks] \
+    [format %.1f [arrival [$gate findITerm CLK]]] [format %.1f [mean_arrival $sinks]]] "\t"]
+}
+close $table
 
 # Clock nets reached from a root through the tree's buffers and inverters, root net first.
 proc tree_nets {root_net} {
@@ -244,7 +262,7 @@ puts [format "cts: base group mean %.1f ps" $base_mean]
 foreach net [tree_nets [root_net core_clk]] {
   set leaf 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
   }
   if {!$leaf} { set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]] }
 }

@@ -22,6 +22,10 @@ global_connect
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CLOCK GATES BY LOCATION
+source flow/clock_gates.tcl
+cluster_clock_gates
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -34,7 +34,36 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of each gate that it infers low; in shift every gate must pass the clock, so
+# scan_en takes that pin over. A tie cell left without loads goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  $pin disconnect
+  $pin connect $scan_enable
+  incr gates
+  if {$net ne "NULL" && [lsearch -exact $ties $net] < 0} { lappend ties $net }
+}
+set removed 0
+foreach net $ties {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+  foreach driver $drivers {
+    if {[string match TIELO* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver; incr removed }
+  }
+  odb::dbNet_destroy $net
+}
 global_connect
 puts "scan_swap: $swapped flops swapped to scan flops, [llength $kept] kept in reset synchronizers"
+puts "scan_swap: $gates clock gate test enables moved to scan_en, $removed tie cells removed"
 
 save_stage scan_swap

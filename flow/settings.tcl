@@ -35,6 +35,17 @@ set fast_libs [concat [corner_libs FF] $macro_libs]
 # The xp33 cells crowd the pins, DFFHQx4 has no scan twin and the scan cells come in by the swap.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICGx*DC*}
 
+# CLOCK GATING
+# Synthesis puts a kit gate in front of each register bank with an enable of at least this many bits; the
+# width was chosen from the gate count against the measured power (run records of release 1.2).
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_bits 16
+# Cloning by location after global placement: at most this many registers and this span (um) behind one gate,
+# and the gate's size by its count of registers.
+set clock_gate_cluster_size 20
+set clock_gate_cluster_span 25.0
+set clock_gate_sizes {6 ICGx1_ASAP7_75t_L 12 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L 64 ICGx5_ASAP7_75t_L}
+
 # SDC
 set sdc_func constraints/avtp_vdec.func.sdc
 set sdc_shift constraints/avtp_vdec.shift.sdc

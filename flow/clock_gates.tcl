@@ -1,0 +1,366 @@
+# CLOCK GATES
+# The gates that synthesis infers come one for each enable, or several that split a wide enable by drive, with
+# no regard to where their registers are. After global placement each enable's registers are cut into local
+# clusters and every cluster gets a gate of its own beside it (clones of the first gate, same clock, enable and
+# test enable). Before the tree is built the gates of each clock net move onto a branch of their own, and the
+# tree builder builds every branch apart. The branches then join the trunk where their latency puts their
+# registers on the clock's mean.
+
+# Gates that synthesis inferred: every kit gate outside the clock_gate wrapper.
+proc inferred_gates {} {
+  set engine_paths [wrapper_paths clock_gate]
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    if {[under_any [plain_name [$inst getName]] $engine_paths]} continue
+    lappend gates $inst
+  }
+  return $gates
+}
+
+proc gate_master {count} {
+  foreach {most master} $::clock_gate_sizes {
+    if {$count <= $most} { return $master }
+  }
+  return [lindex $::clock_gate_sizes end]
+}
+
+# Splits items {object x y} into groups of at most size items and span, cutting the longer side at its middle
+# item each time.
+proc local_clusters {items size span} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span} { return [list $items] }
+  if {[llength $items] < 2} { return [list $items] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [local_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [local_clusters [lrange $sorted $cut end] $size $span]]
+}
+
+# CLONING BY LOCATION
+proc cluster_clock_gates {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDefUnits]
+  set span [expr {round($::clock_gate_cluster_span * $dbu)}]
+  # enables: gates that share clock, enable and test enable
+  set groups {}
+  foreach gate [inferred_gates] {
+    set key [lmap pin {CLK ENA} { [[$gate findITerm $pin] getNet] getName }]
+    dict lappend groups $key $gate
+  }
+  set before 0
+  set after 0
+  set table [open $::env(REPORT_DIR)/clock_gate_clusters.tsv w]
+  puts $table "gate\tmaster\tregisters\tspan_um\tx_um\ty_um"
+  dict for {key gates} $groups {
+    incr before [llength $gates]
+    set items {}
+    foreach gate $gates {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm [expr {round($x)}] [expr {round($y)}]]
+      }
+    }
+    if {![llength $items]} continue
+    set first [lindex $gates 0]
+    set clusters [local_clusters $items $::clock_gate_cluster_size $span]
+    set index 0
+    foreach cluster $clusters {
+      if {$index < [llength $gates]} {
+        set gate [lindex $gates $index]
+        set net [[$gate findITerm GCLK] getNet]
+      } else {
+        set gate [odb::dbInst_create $block [$first getMaster] "[$first getName]_clone_$index"]
+        foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$first findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$first getName]_gclk_$index"]
+        [$gate findITerm GCLK] connect $net
+      }
+      $net setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+      }
+      set count [llength $cluster]
+      $gate swapMaster [$db findMaster [gate_master $count]]
+      $gate setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $gate setPlacementStatus PLACED
+      set xs [lmap item $cluster { lindex $item 1 }]
+      set ys [lmap item $cluster { lindex $item 2 }]
+      set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      puts $table [join [list [plain_name [$gate getName]] [[$gate getMaster] getName] $count [format %.1f $extent] \
+        [format %.1f [expr {$sx / $count / double($dbu)}]] [format %.1f [expr {$sy / $count / double($dbu)}]]] "\t"]
+      incr index
+      incr after
+    }
+    # gates that no cluster took go
+    foreach gate [lrange $gates $index end] {
+      set net [[$gate findITerm GCLK] getNet]
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+    }
+  }
+  close $table
+  puts "clock_gates: [dict size $groups] enables, $before gates from synthesis, $after after cloning by location"
+}
+
+# Clock port behind a net, through buffers, inverters and gates.
+proc net_clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "net_clock_port: [$net getName] has no driver" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    set net [$input getNet]
+  }
+  error "net_clock_port: no port within 32 levels"
+}
+
+# BRANCHES
+# Each clock net that drives inferred gates gives them a branch of their own: behind an engine gate a copy of
+# that gate (same clock, enable and test enable), elsewhere a root buffer. Each engine gate is a branch too,
+# since the tree builder does not balance the nets that it is given. Returns {net_to_build root_instance ...}.
+proc gate_branches {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set engine_paths [wrapper_paths clock_gate]
+  set by_net {}
+  foreach gate [inferred_gates] {
+    dict lappend by_net [[$gate findITerm CLK] getNet] $gate
+  }
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    if {![under_any [plain_name [$inst getName]] $engine_paths]} continue
+    $inst swapMaster [$db findMaster $::engine_gate_cell]
+    dict set branches [[$inst findITerm GCLK] getNet] $inst
+  }
+  set index 0
+  dict for {net gates} $by_net {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match ICGx* [[$driver getMaster] getName]]} {
+      set root [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_gates"]
+      foreach pin {CLK ENA SE} { [$root findITerm $pin] connect [[$driver findITerm $pin] getNet] }
+      set output GCLK
+    } else {
+      set root [odb::dbInst_create $block [$db findMaster $::clock_gate_root_buffer] "gate_root_buffer_$index"]
+      [$root findITerm A] connect $net
+      set output Y
+    }
+    set branch [odb::dbNet_create $block "gate_clock_$index"]
+    $branch setSigType CLOCK
+    [$root findITerm $output] connect $branch
+    set sx 0
+    set sy 0
+    foreach gate $gates {
+      set pin [$gate findITerm CLK]
+      $pin disconnect
+      $pin connect $branch
+      lassign [$gate getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    # An engine's copy stands among its gates; a root buffer beside the clock port, as the trunk's root does,
+    # since its branch spans the core like the trunk.
+    set location [list [expr {$sx / [llength $gates]}] [expr {$sy / [llength $gates]}]]
+    if {$output eq "Y"} { set location [port_location [net_clock_port $net]] }
+    $root setLocation {*}$location
+    $root setPlacementStatus PLACED
+    dict set branches $branch $root
+    incr index
+  }
+  return $branches
+}
+
+# Middle of a port's pin, pulled into the core.
+proc port_location {port} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
+# Instances at a branch root's input and output.
+proc root_pins {root} {
+  if {[string match ICGx* [[$root getMaster] getName]]} { return [list [$root findITerm CLK] [$root findITerm GCLK]] }
+  return [list [$root findITerm A] [$root findITerm Y]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Register clock pins behind a net, through buffers, inverters and gates; macros left out.
+proc sinks_behind {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      set name [$master getName]
+      if {[regexp {^(BUF|CKINV|INV)} $name]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICGx* $name]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {[regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms { arrival $iterm }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Nets of the trunk of one clock: from the port through buffers and inverters, without the branches.
+proc trunk_nets {port branch_roots} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[lsearch -exact $branch_roots $inst] >= 0} continue
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+# JOINING THE BRANCHES
+# For each clock the target is the later of the trunk's own mean and what the slowest branch reaches from the
+# port; where the trunk is earlier, buffers go between the port and the trunk's root. Each branch root then
+# moves to the trunk net whose arrival, with the wire and the branch's own latency, comes nearest the target,
+# tried as measured in up to clock_branch_tries steps. Returns {clock target ...}.
+proc join_branches {branches} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set roots [dict values $branches]
+  # clock of each branch: the port behind the root's input
+  set by_clock {}
+  foreach root $roots {
+    lassign [root_pins $root] input output
+    dict lappend by_clock [net_clock_port [$input getNet]] $root
+  }
+  set targets {}
+  dict for {port clock_roots} $by_clock {
+    set port_net [[$block findBTerm $port] getNet]
+    set trunk_sinks {}
+    set branch_sinks {}
+    foreach root $clock_roots { lappend branch_sinks {*}[sinks_behind [[lindex [root_pins $root] 1] getNet]] }
+    foreach iterm [sinks_behind $port_net] {
+      if {[lsearch -exact $branch_sinks $iterm] < 0} { lappend trunk_sinks $iterm }
+    }
+    set trunk_mean [mean_arrival $trunk_sinks]
+    set port_arrival 0.0
+    foreach iterm [$port_net getITerms] { set port_arrival [arrival $iterm]; break }
+    set target $trunk_mean
+    set latencies {}
+    foreach root $clock_roots {
+      lassign [root_pins $root] input output
+      set latency [expr {[mean_arrival [sinks_behind [$output getNet]]] - [arrival $input]}]
+      dict set latencies [$root getName] $latency
+      set target [expr {max($target, $port_arrival + $latency + $::clock_branch_margin)}]
+    }
+    if {$port eq "core_clk"} { set target [expr {max($target, $::clock_base_target)}] }
+    # padding of the trunk
+    set pad [expr {$target - $trunk_mean}]
+    set count 0
+    while {$pad > $::clock_branch_margin && $count < 8} {
+      set root_input ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $clock_roots [$iterm getInst]] < 0} { set root_input $iterm }
+      }
+      insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [list [get_pins [pin_name $root_input]]] \
+        -buffer_name clock_pad_${port}_$count -net_name clock_pad_${port}_$count
+      estimate_parasitics -placement
+      set pad [expr {$target - [mean_arrival $trunk_sinks]}]
+      incr count
+    }
+    puts [format "clock_gates: %s trunk %.1f ps, target %.1f ps, %d pad buffers, trunk now %.1f ps" \
+      $port $trunk_mean $target $count [mean_arrival $trunk_sinks]]
+    # taps
+    set candidates [trunk_nets $port $clock_roots]
+    foreach root $clock_roots {
+      lassign [root_pins $root] input output
+      set sinks [sinks_behind [$output getNet]]
+      set latency [dict get $latencies [$root getName]]
+      lassign [$root getLocation] rx ry
+      set tried {}
+      set best {}
+      for {set try 0} {$try < $::clock_branch_tries} {incr try} {
+        set ranked {}
+        foreach net $candidates {
+          if {[lsearch -exact $tried $net] >= 0} continue
+          # the port's own net is slow with far loads: only roots beside the port take it
+          if {$net eq $port_net} {
+            lassign [port_location $port] px py
+            if {abs($px - $rx) + abs($py - $ry) > $::clock_port_reach * $dbu} continue
+          }
+          set arrivals {}
+          set distance 1e12
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
+            lappend arrivals [arrival $iterm]
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {min($distance, abs($x - $rx) + abs($y - $ry))}]
+          }
+          if {![llength $arrivals]} continue
+          set at [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+          lappend ranked [list [expr {abs($at + $::clock_gate_wire_ps_per_um * $distance / $dbu + $latency - $target)}] $net]
+        }
+        if {![llength $ranked]} break
+        set net [lindex [lsort -real -index 0 $ranked] 0 1]
+        lappend tried $net
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set mean [mean_arrival $sinks]
+        puts [format "clock_gates:   try %s: input %.1f ps, sinks %.1f ps" [$net getName] [arrival $input] $mean]
+        if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} { set best [list $net $mean] }
+        if {abs($mean - $target) <= 4.0} break
+        set latency [expr {$mean - [arrival $input]}]
+      }
+      $input disconnect
+      $input connect [lindex $best 0]
+      puts [format "clock_gates: %s branch %s on %s, %d sinks at %.1f ps" $port [$root getName] \
+        [[lindex $best 0] getName] [llength $sinks] [lindex $best 1]]
+    }
+    estimate_parasitics -placement
+    dict set targets $port $target
+  }
+  return $targets
+}
