@@ -6,11 +6,13 @@ KIT_VERILOG = $(call setting,platform_dir)/verilog
 .PHONY: scan-shift xcheck
 
 # SCAN SHIFT
-# SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, to see it fail.
+# SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, and SCAN_TIE_GATE=NAME (or first)
+# on one with that clock gate's test enable tied low, to see it fail.
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_DATABASE ?= $(STAGE_DIR)/final.odb
 SCAN_LIBS = $(wildcard $(call setting,lib_dir)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 SCAN_BREAK ?=
+SCAN_TIE_GATE ?=
 scan-shift:
 	@test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL $(SCAN_DATABASE) not found"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
@@ -18,7 +20,7 @@ scan-shift:
 	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 	python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/netlist.v --chains $(STAGE_DIR)/scan_chains.rpt \
 	  --liberty $(SCAN_LIBS) --macro-liberty $(MACRO_LIBS) --work $(SCAN_DIR) --threads $(CHECK_THREADS) \
-	  $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK))
+	  $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK)) $(if $(SCAN_TIE_GATE),--tie-gate '$(SCAN_TIE_GATE)')
 
 # UNKNOWN OUTPUTS AFTER RESET
 # XCHECK_PATCH=FILE runs the check on a patched copy of the RTL, to see it fail.

@@ -123,7 +123,8 @@ def write_models(instances, liberty_files, macro_files, work):
         fail(f"cell models not written: {result.stderr.strip()[-400:]}")
     defined = set(re.findall(r"^module\s+(\w+)", models.read_text() + macros.read_text(), re.M))
 
-    # The Liberty view of the clock gate has no function, so it is modelled here as latch and AND.
+    # The Liberty view of the clock gate has no function, so it is modelled here as latch and AND. The model
+    # holds every functional enable at 0, so in shift a gate passes the clock by its test enable alone.
     gates = sorted({cell for cell, pins in instances.values() if cell.startswith("ICG")} - defined)
     with open(work / "clock_gates.v", "w") as out:
         for gate in gates:
@@ -131,7 +132,7 @@ def write_models(instances, liberty_files, macro_files, work):
                       "  output GCLK;\n"
                       "  input ENA, SE, CLK;\n"
                       "  reg enable_latch;\n"
-                      "  always_latch if (!CLK) enable_latch = ENA | SE;\n"
+                      "  always_latch if (!CLK) enable_latch = SE;\n"
                       "  assign GCLK = CLK & enable_latch;\n"
                       "endmodule\n")
     missing = sorted({cell for cell, pins in instances.values()} - defined - set(gates))
@@ -208,6 +209,8 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--break-chain", type=int, help="move the scan input of a flop on this chain to a wrong net")
+    parser.add_argument("--tie-gate", help="tie the test enable of this clock gate (or of the first inferred one, "
+                        "for 'first') low")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -237,8 +240,27 @@ def main():
         netlist.write_text(text[:start] + statement + text[end:])
         print(f"scan_shift: broken copy {netlist}: {victim} SI on {wrong_net}")
 
+    # GATE TIED LOW
+    # Used once to see the check fail: one clock gate's test enable is tied low, so its registers stop in shift.
+    if args.tie_gate is not None:
+        instances, loads = read_netlist(netlist)
+        gates = sorted(name for name, (cell, pins) in instances.items()
+                       if cell.startswith("ICG") and "u_clock_gate" not in name)
+        gate = gates[0] if args.tie_gate == "first" and gates else args.tie_gate
+        if gate not in instances:
+            fail(f"no clock gate {gate} to tie low")
+        text = netlist.read_text()
+        start = text.index(gate + " ")
+        end = text.index(");", start)
+        statement = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", text[start:end])
+        netlist = work / "tied.v"
+        netlist.write_text(text[:start] + statement + text[end:])
+        print(f"scan_shift: copy {netlist} with the test enable of {gate} tied low")
+
     # STATIC TRACE
     instances, loads = read_netlist(netlist)
+    gate_count = sum(1 for cell, pins in instances.values() if cell.startswith("ICG"))
+    print(f"scan_shift: {gate_count} clock gates, each modelled with its functional enable at 0")
     failures = []
     expected = {}
     print("chain  clock    flops  traced  inversions  polarity")
