@@ -249,6 +249,7 @@ project-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory gating-figures || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory lef-check || status=1;) \
 	exit $$status
 

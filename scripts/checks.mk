@@ -3,7 +3,7 @@ CHECK_DIR := $(patsubst %/flow,%,$(BUILD))/checks
 CHECK_THREADS := 4
 KIT_VERILOG = $(call setting,platform_dir)/verilog
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck gating-figures
 
 # SCAN SHIFT
 # SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, to see it fail.
@@ -38,3 +38,14 @@ xcheck:
 	$(FOUR_STATE_SIM) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed $(XCHECK_SEED) > $(XCHECK_DIR)/run.log 2>&1; \
 	  status=$$?; grep "xcheck:" $(XCHECK_DIR)/run.log || tail -20 $(XCHECK_DIR)/run.log; \
 	  [ $$status -eq 0 ] && grep -q "^xcheck: PASS" $(XCHECK_DIR)/run.log
+
+# CLOCK GATING FIGURES
+# Registers behind each clock gate and the share of clock edges the gates remove, from the sign-off's netlist of
+# the final layout and its activity on the workload. GATING_DROP=NAME leaves one pin or port out of the activity,
+# to see the script fail.
+GATING_DIR := $(CHECK_DIR)/gating
+GATING_DROP ?=
+gating-figures:
+	rm -rf $(GATING_DIR)
+	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v \
+	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --out $(GATING_DIR) $(if $(GATING_DROP),--drop '$(GATING_DROP)')
