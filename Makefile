@@ -221,7 +221,8 @@ lef-check:
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
-# outline, which read the sign-off's parasitics, the scan shift, the four-state check and the mutant proofs.
+# outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the
+# clock gating figures and the clocking of every register in the flow's shift timing.
 SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
@@ -250,6 +251,7 @@ project-checks:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory gating-figures || status=1; \
+	$(MAKE) --no-print-directory shift-clocking || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory lef-check || status=1;) \
 	exit $$status
 

@@ -3,7 +3,7 @@ CHECK_DIR := $(patsubst %/flow,%,$(BUILD))/checks
 CHECK_THREADS := 4
 KIT_VERILOG = $(call setting,platform_dir)/verilog
 
-.PHONY: scan-shift xcheck gating-figures
+.PHONY: scan-shift xcheck gating-figures shift-clocking
 
 # SCAN SHIFT
 # SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, to see it fail.
@@ -49,3 +49,18 @@ gating-figures:
 	rm -rf $(GATING_DIR)
 	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v \
 	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --out $(GATING_DIR) $(if $(GATING_DROP),--drop '$(GATING_DROP)')
+
+# SHIFT CLOCKING
+# Registers that the flow's shift timing leaves untimed, on a stage's database. SHIFT_CUT_GATE=NAME cuts the clock
+# arc of one clock gate, to see the check fail.
+SHIFT_STAGE ?= final
+SHIFT_STAGE_DIR ?= $(STAGE_DIR)
+SHIFT_CUT_GATE ?=
+SHIFT_DIR := $(CHECK_DIR)/shift_clocking
+shift-clocking:
+	@mkdir -p $(SHIFT_DIR)
+	@STAGE_DIR=$(SHIFT_STAGE_DIR) SHIFT_STAGE=$(SHIFT_STAGE) SHIFT_CUT_GATE='$(SHIFT_CUT_GATE)' THREADS=$(CHECK_THREADS) \
+	  SHIFT_TABLE=$(SHIFT_DIR)/$(SHIFT_STAGE)_unclocked.tsv $(LAYOUT) scripts/shift_clocking.tcl \
+	  > $(SHIFT_DIR)/$(SHIFT_STAGE).log 2>&1; status=$$?; \
+	  grep "^shift_clocking:" $(SHIFT_DIR)/$(SHIFT_STAGE).log || tail -20 $(SHIFT_DIR)/$(SHIFT_STAGE).log; \
+	  [ $$status -eq 0 ] && grep -q "^shift_clocking: PASS" $(SHIFT_DIR)/$(SHIFT_STAGE).log
