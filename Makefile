@@ -3,8 +3,8 @@ include tools/tools.mk
 
 # SPEED GRADE
 # GRADE selects a speed grade of the block (GRADE=1ghz: avtp_vdec_1ghz, core_clk at 1.000 ns); empty is release
-# 1.0. A grade has its own design description, functional SDC, settings, skew schedule, pin table and build
-# folder. It shares the frozen RTL and every other input.
+# 1.0. A grade has its own design description, functional SDC, settings, skew schedule and build folder. It
+# shares the RTL, the pin table and every other input.
 GRADE ?=
 LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 ifeq ($(GRADE),)
@@ -23,7 +23,7 @@ SIGNOFF_ROOT := build/$(LEVEL)/signoff
 SKEW_SCHEDULE := flow/$(LEVEL)/skew_schedule.tcl
 export GRADE_SETTINGS := flow/$(LEVEL)/settings.tcl
 export GRADE_LATE_SETTINGS := flow/$(LEVEL)/late_settings.tcl
-GRADE_FILES := $(GRADE_SETTINGS) flow/$(LEVEL)/pins.tsv
+GRADE_FILES := $(GRADE_SETTINGS)
 endif
 FUNC_SDC := constraints/$(LEVEL).func.sdc
 SYNTH_DIR := $(BUILD)/synth
@@ -44,7 +44,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-SETTINGS := flow/settings.tcl flow/stage.tcl $(GRADE_FILES)
+SETTINGS := flow/settings.tcl flow/stage.tcl flow/pins.tsv $(GRADE_FILES)
 CONSTRAINTS := constraints/avtp_vdec.crossings.sdc $(FUNC_SDC) constraints/avtp_vdec.ports.sdc \
   constraints/avtp_vdec.shift.sdc constraints/scan_chains.tcl
 export THREADS STAGE_DIR REPORT_DIR
@@ -195,34 +195,33 @@ failing-set: $(STAGE_DIR)/$(FAILING_STAGE).odb
 	@grep "^failing_set:" $(FAILING_DIR)/$(FAILING_STAGE)_$(FAILING_BOUND_PS).log
 
 # ABSTRACT AND ITS CHECK
-# A speed grade takes release 1.0's slot at the top, so its abstract must equal the release's in outline, pins,
-# pin layers and shapes. LEF_MOVE_PIN=NAME moves one pin of the grade's copy, to see the check fail.
+# Every level takes release 1.0's slot at the top, so its abstract must equal the committed reference in outline,
+# pins, pin layers and shapes. LEF_MOVE_PIN=NAME moves one pin of the level's copy, to see the check fail.
+# LEF_ABSTRACT=FILE checks another abstract, such as a hand-off view, without building one.
 ABSTRACT_DIR := $(BUILD)/abstract
+REFERENCE_LEF := flow/reference/$(DESIGN).lef
 LEF_MOVE_PIN ?=
+LEF_ABSTRACT ?=
 .PHONY: abstract lef-check
 abstract: $(ABSTRACT_DIR)/$(DESIGN).lef
 $(ABSTRACT_DIR)/$(DESIGN).lef: $(STAGE_DIR)/final.odb flow/view_abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
 	$(call view_session,view_abstract,VIEW_DIR=$(ABSTRACT_DIR),abstract)
 
-# The grade's pin table is generated from release 1.0's abstract and committed.
+# Both levels' pin table is generated from the reference abstract and committed.
 .PHONY: pin-table
 pin-table:
-	@test -n "$(GRADE)" || { echo "pin-table: no speed grade selected (GRADE=...)"; exit 1; }
-	$(MAKE) --no-print-directory GRADE= abstract
-	python3 scripts/pin_table.py build/flow/abstract/$(DESIGN).lef --out flow/$(LEVEL)/pins.tsv
+	python3 scripts/pin_table.py $(REFERENCE_LEF) --out flow/pins.tsv
 
 lef-check:
-	@test -n "$(GRADE)" || { echo "lef-check: FAIL no speed grade selected (GRADE=...)"; exit 1; }
-	$(MAKE) --no-print-directory GRADE= abstract
-	$(MAKE) --no-print-directory abstract
-	python3 scripts/check_lef.py --release build/flow/abstract/$(DESIGN).lef --grade $(ABSTRACT_DIR)/$(DESIGN).lef \
+	$(if $(LEF_ABSTRACT),,$(MAKE) --no-print-directory abstract)
+	python3 scripts/check_lef.py --reference $(REFERENCE_LEF) --abstract $(or $(LEF_ABSTRACT),$(ABSTRACT_DIR)/$(DESIGN).lef) \
 	  $(if $(LEF_MOVE_PIN),--move-pin '$(LEF_MOVE_PIN)')
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
 # outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the
-# clock gating figures and the clocking of every register in the flow's shift timing.
+# clock gating figures, the clocking of every register in the flow's shift timing and the abstract.
 SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
@@ -252,7 +251,7 @@ project-checks:
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	$(MAKE) --no-print-directory gating-figures || status=1; \
 	$(MAKE) --no-print-directory shift-clocking || status=1; \
-	$(if $(GRADE),$(MAKE) --no-print-directory lef-check || status=1;) \
+	$(MAKE) --no-print-directory lef-check || status=1; \
 	exit $$status
 
 # CI GATE

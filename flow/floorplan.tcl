@@ -113,44 +113,19 @@ soft_blockage [expr {$pair_west + $line_width}] $line_north_bottom $pair_east [e
 soft_blockage [expr {$pair_west + $line_width}] [expr {$line_south_top - $mouth}] $pair_east $line_south_top
 
 # PINS
-# AXI4-Stream and rx_clk on the west edge, the PPI and ppi_clk on the east edge below the stitch memory, and
-# the rest on the south edge, with core_clk at its middle. Scan ports sit by the domain of their chain.
-set south_middle [expr {$die_width / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $south_middle 0] -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [port_names {rx_clk rx_axis_*}] -region left:*
-set east_top [expr {$core_top - $stitch_height - 2 * $macro_halo}]
-set_io_pin_constraint -pin_names [port_names {ppi_clk ppi_tx_*}] -region right:0-$east_top
-set_io_pin_constraint -group -order -pin_names [port_names {ppi_tx_data_hs*}]
-set_io_pin_constraint -group -order -pin_names [port_names {rx_axis_tdata*}]
-
-proc south_span {from to} {
-  return [format "bottom:%.2f-%.2f" [expr {$from * $::die_width}] [expr {$to * $::die_width}]]
+# Every signal pin goes where release 1.0's abstract has it, so that each level fits the same slot at the top
+# whatever its netlist. The table must name exactly the block's signal ports.
+set ports {}
+foreach port [get_ports *] { dict set ports [get_name $port] 1 }
+set table [open $pin_table]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] name layer x y width height
+  if {![dict exists $ports $name]} { error "floorplan: $pin_table places $name, which is no port of $design" }
+  dict unset ports $name
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
 }
-set_io_pin_constraint -pin_names [port_names {apb_* irq}] -region [south_span 0.02 0.30]
-set_io_pin_constraint -pin_names [port_names {rx_rst_n}] -region [south_span 0.00 0.04]
-set_io_pin_constraint -pin_names [port_names {ptp_time_ns* core_rst_n scan_en scan_mode}] -region [south_span 0.36 0.64]
-set_io_pin_constraint -pin_names [port_names {ppi_rst_n}] -region [south_span 0.94 1.00]
-
-source $scan_chain_table
-set scan_spans {rx_clk {0.30 0.36} apb_clk {0.30 0.36} core_clk {0.64 0.86} ppi_clk {0.86 0.94}}
-foreach {clock first last} $scan_chains {
-  set names {}
-  for {set chain $first} {$chain <= $last} {incr chain} { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
-  set_io_pin_constraint -pin_names $names -region [south_span {*}[dict get $scan_spans $clock]]
-}
-
-# A speed grade takes the pins of release 1.0 from its table, so that it fits the same slot at the top.
-if {[info exists pin_table]} {
-  set table [open $pin_table]
-  foreach line [split [read $table] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] name layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
-  }
-  close $table
-} else {
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
-}
+close $table
+if {[dict size $ports]} { error "floorplan: $pin_table misses the ports [dict keys $ports]" }
 
 save_stage floorplan

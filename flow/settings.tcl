@@ -55,9 +55,10 @@ set tap_distance 25.0
 set channel_blockage_depth 6.0   ;# soft blockage at the mouth of each macro channel
 
 # PINS
+# Every level places its signal pins where release 1.0's abstract has them (make pin-table).
+set pin_table flow/pins.tsv
 set pin_layer_horizontal M4      ;# west and east edges
 set pin_layer_vertical M5        ;# north and south edges
-set pin_min_distance 0.192
 
 # POWER GRID
 set rail_width 0.018

@@ -55,14 +55,6 @@ proc place_in_core {name x y orient} {
   error "place_in_core: $name stays outside the core"
 }
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] { lappend names [get_name $port] }
-  }
-  return $names
-}
-
 proc soft_blockage {x1 y1 x2 y2} {
   set dbu [[ord::get_db_block] getDefUnits]
   set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]

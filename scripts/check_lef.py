@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a speed grade's abstract to release 1.0's: outline, pins, their layers and shapes."""
+"""Holds a level's abstract to the committed reference, release 1.0's: outline, pins, their layers and shapes."""
 import argparse
 import re
 import sys
@@ -61,44 +61,44 @@ def move_pin(macro, name, step):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", required=True)
-    parser.add_argument("--grade", required=True)
-    parser.add_argument("--move-pin", help="moves this pin of the grade's abstract by one M5 pitch, to see the check fail")
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--abstract", required=True)
+    parser.add_argument("--move-pin", help="moves this pin of the level's abstract by one M5 pitch, to see the check fail")
     args = parser.parse_args()
     try:
-        release = read_lef(args.release)
-        grade = read_lef(args.grade)
+        reference = read_lef(args.reference)
+        abstract = read_lef(args.abstract)
         if args.move_pin:
-            move_pin(grade, args.move_pin, 0.048)
+            move_pin(abstract, args.move_pin, 0.048)
     except (OSError, ValueError) as error:
         print(f"check_lef: FAIL {error}")
         return 1
 
     faults = []
-    if release["name"] != grade["name"]:
-        faults.append(f"macro {grade['name']} against {release['name']}")
-    if release["size"] != grade["size"]:
-        faults.append(f"size {grade['size']} against {release['size']}")
-    for name in sorted(set(release["pins"]) - set(grade["pins"])):
+    if reference["name"] != abstract["name"]:
+        faults.append(f"macro {abstract['name']} against {reference['name']}")
+    if reference["size"] != abstract["size"]:
+        faults.append(f"size {abstract['size']} against {reference['size']}")
+    for name in sorted(set(reference["pins"]) - set(abstract["pins"])):
         faults.append(f"pin {name} missing")
-    for name in sorted(set(grade["pins"]) - set(release["pins"])):
+    for name in sorted(set(abstract["pins"]) - set(reference["pins"])):
         faults.append(f"pin {name} added")
-    for name in sorted(set(release["pins"]) & set(grade["pins"])):
-        ours, theirs = grade["pins"][name], release["pins"][name]
+    for name in sorted(set(reference["pins"]) & set(abstract["pins"])):
+        ours, theirs = abstract["pins"][name], reference["pins"][name]
         for key in ("direction", "use", "shapes"):
             if ours[key] != theirs[key]:
                 faults.append(f"pin {name}: {key} {ours[key]} against {theirs[key]}")
-    if release["obstruction_layers"] != grade["obstruction_layers"]:
-        faults.append(f"obstruction layers {sorted(grade['obstruction_layers'])} against {sorted(release['obstruction_layers'])}")
+    if reference["obstruction_layers"] != abstract["obstruction_layers"]:
+        faults.append(f"obstruction layers {sorted(abstract['obstruction_layers'])} against {sorted(reference['obstruction_layers'])}")
 
-    shapes = sum(len(pin["shapes"]) for pin in release["pins"].values())
+    shapes = sum(len(pin["shapes"]) for pin in reference["pins"].values())
     for fault in faults[:20]:
         print(f"check_lef: {fault}")
     if faults:
         print(f"check_lef: FAIL {len(faults)} differences")
         return 1
-    print(f"check_lef: PASS {grade['name']} {grade['size'][0]} x {grade['size'][1]} um, {len(grade['pins'])} pins, "
-          f"{shapes} pin shapes, obstructions on {len(grade['obstruction_layers'])} layers, equal to release 1.0's")
+    print(f"check_lef: PASS {abstract['name']} {abstract['size'][0]} x {abstract['size'][1]} um, {len(abstract['pins'])} pins, "
+          f"{shapes} pin shapes, obstructions on {len(abstract['obstruction_layers'])} layers, equal to release 1.0's")
     return 0
 
 

@@ -2,7 +2,3 @@
 # The settings that differ from release 1.0's, read after flow/settings.tcl. Outline, pins, macros, power grid and
 # scan structure are release 1.0's.
 set sdc_func constraints/avtp_vdec_1ghz.func.sdc
-
-# PINS
-# Release 1.0's pin positions, generated from its abstract by make pin-table.
-set pin_table flow/avtp_vdec_1ghz/pins.tsv
