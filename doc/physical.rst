@@ -285,6 +285,13 @@ interfaces, because the rx and ppi logic sits there. The other three resets and
 over 220 um, the west 76 and the east 82 below the stitch memory, all at
 0.192 um or more.
 
+The pin placer made this arrangement for release 1.0. Its abstract is
+committed as ``flow/reference/avtp_vdec.lef``, and every level now places each
+signal pin from ``flow/pins.tsv``, which ``make pin-table`` writes from that
+abstract. The placer would choose other tracks for another netlist, so it is
+no longer run, and ``make lef-check`` holds each level's abstract to the
+reference.
+
 Power grid
 ----------
 
@@ -525,9 +532,19 @@ target when over its limit.
    * - cells, taps and macros over the core after the last repair
      - 65%
      - ``scripts/check_cells.py``
-   * - the speed grade's abstract against release 1.0's (grade only)
+   * - each level's abstract against release 1.0's
      - equal outline, pins, pin layers and shapes, obstructed layers
      - ``scripts/check_lef.py``
+   * - registers that no clock edge triggers in the flow's shift timing
+     - 0
+     - ``scripts/shift_clocking.tcl``
+
+The checks also write the clock gating figures (``scripts/gating_figures.py``):
+the registers behind each clock gate and the share of register clock edges
+that the gates remove on the sign-off's workload, from the sign-off's netlist
+of the final layout and its activity. They have no limit, but the script
+fails when an input is missing or unreadable or a register clock cannot be
+traced to its port.
 
 The checks also print the mean ``core_clk`` latency at the registers behind
 ``ptp_time_ns`` at SS and FF, which a top balances its clock to, and the
@@ -553,12 +570,10 @@ Pins
 ~~~~
 
 The pin placer chooses tracks from the netlist, and on the grade's netlist it
-moved 269 of the 351 signal pins (run 17). The grade's floorplan therefore
-places every signal pin from ``flow/avtp_vdec_1ghz/pins.tsv``, which ``make
-GRADE=1ghz pin-table`` writes from release 1.0's abstract, and ``make
-GRADE=1ghz lef-check`` holds the grade's abstract to the release's in size,
-pins, pin layers and shapes and obstructed layers. The check failed as it
-should on a pin moved by one M5 pitch (``LEF_MOVE_PIN``).
+moved 269 of the 351 signal pins (run 17). The grade was therefore the first
+to take its pins from a table written from release 1.0's abstract (run 18).
+Both levels now share that table. The abstract check failed as it should on
+a pin moved by one M5 pitch (``LEF_MOVE_PIN``).
 
 Budgets at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~
