@@ -73,7 +73,7 @@ class Reader:
 
     def net(self):
         """One connection: a net, a bit of a bus, a constant, a concatenation or nothing."""
-        kind, value, line = self.peek()
+        kind, value = self.peek()[:2]
         if kind == "number":
             self.index += 1
             return None
@@ -225,9 +225,8 @@ def clock_drivers(instances):
 
 
 def trace(net, start, inputs, assigns, instances, drivers, traced):
-    """Root port, nearest clock gate (or None) and every net on the way, for one clock net."""
+    """Root port and nearest clock gate (or None) of one clock net; every net on the way is kept in traced."""
     path = []
-    gate = None
     while net not in traced:
         if net in path:
             raise Failure(f"clock of {start} loops at net {net}")
