@@ -202,7 +202,8 @@ the grade's former table. Both levels now place their pins from it.
 12 s) placed all 351 signal pins exactly on the reference's shapes. Its DEF
 equals run 19's release floorplan DEF except one word: ``core_clk`` is now
 PLACED like every other pin, where the pin placer left it FIXED. Its pins
-section equals the grade's floorplan DEF of run 19. A table without
+section equals the grade's floorplan DEF of run 19, and ``make GRADE=1ghz
+floorplan THREADS=4`` wrote that DEF again byte for byte. A table without
 ``scan_mode`` stopped the floorplan::
 
     Error: floorplan.tcl, 129 floorplan: /tmp/fpbad/pins.tsv misses the ports scan_mode
