@@ -261,106 +261,151 @@ proc trunk_nets {port branch_roots} {
 }
 
 # JOINING THE BRANCHES
-# For each clock the target is the later of the trunk's own mean and what the slowest branch reaches from the
-# port; where the trunk is earlier, buffers go between the port and the trunk's root. Each branch root then
-# moves to the trunk net whose arrival, with the wire and the branch's own latency, comes nearest the target,
-# tried as measured in up to clock_branch_tries steps. Returns {clock target ...}.
+set clock_pads 0
+# Each clock gets a root buffer beside its port, and the trunk's root and every branch root hang on it. Where a
+# root would be early, pad buffers go between it and its branch, so that its own output stays early for the
+# macros that hang there. The target is the latest of them, and for core_clk at
+# least clock_base_target. The trunk comes first in each list of roots.
+proc clock_roots {branches} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach root [dict values $branches] {
+    dict lappend roots [net_clock_port [[lindex [root_pins $root] 0] getNet]] $root
+  }
+  set result {}
+  dict for {port branch_roots} $roots {
+    set trunk ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $branch_roots [$iterm getInst]] < 0} { set trunk [$iterm getInst] }
+    }
+    if {$trunk eq ""} { error "clock_roots: no trunk root on $port" }
+    dict set result $port [concat [list $trunk] $branch_roots]
+  }
+  return $result
+}
+
+# Register clock pins behind one root, macros and gates' own pins left out.
+proc root_sinks {root} {
+  return [sinks_behind [[lindex [root_pins $root] 1] getNet]]
+}
+
+# The first pad behind a root: the pad that its output drives, if any.
+proc first_pad {root} {
+  foreach iterm [[[lindex [root_pins $root] 1] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc pad_count {root} {
+  set count 0
+  set pad [first_pad $root]
+  while {$pad ne ""} {
+    incr count
+    set next ""
+    foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    set pad $next
+  }
+  return $count
+}
+
 proc join_branches {branches} {
   set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set roots [dict values $branches]
-  # clock of each branch: the port behind the root's input
-  set by_clock {}
-  foreach root $roots {
-    lassign [root_pins $root] input output
-    dict lappend by_clock [net_clock_port [$input getNet]] $root
-  }
+  set db [ord::get_db]
   set targets {}
-  dict for {port clock_roots} $by_clock {
+  dict for {port roots} [clock_roots $branches] {
     set port_net [[$block findBTerm $port] getNet]
-    set trunk_sinks {}
-    set branch_sinks {}
-    foreach root $clock_roots { lappend branch_sinks {*}[sinks_behind [[lindex [root_pins $root] 1] getNet]] }
-    foreach iterm [sinks_behind $port_net] {
-      if {[lsearch -exact $branch_sinks $iterm] < 0} { lappend trunk_sinks $iterm }
-    }
-    set trunk_mean [mean_arrival $trunk_sinks]
-    set port_arrival 0.0
-    foreach iterm [$port_net getITerms] { set port_arrival [arrival $iterm]; break }
-    set target $trunk_mean
-    set latencies {}
-    foreach root $clock_roots {
-      lassign [root_pins $root] input output
-      set latency [expr {[mean_arrival [sinks_behind [$output getNet]]] - [arrival $input]}]
-      dict set latencies [$root getName] $latency
-      set target [expr {max($target, $port_arrival + $latency + $::clock_branch_margin)}]
-    }
-    if {$port eq "core_clk"} { set target [expr {max($target, $::clock_base_target)}] }
-    # padding of the trunk
-    set pad [expr {$target - $trunk_mean}]
-    set count 0
-    while {$pad > $::clock_branch_margin && $count < 8} {
-      set root_input ""
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && [lsearch -exact $clock_roots [$iterm getInst]] < 0} { set root_input $iterm }
-      }
-      insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [list [get_pins [pin_name $root_input]]] \
-        -buffer_name clock_pad_${port}_$count -net_name clock_pad_${port}_$count
-      estimate_parasitics -placement
-      set pad [expr {$target - [mean_arrival $trunk_sinks]}]
-      incr count
-    }
-    puts [format "clock_gates: %s trunk %.1f ps, target %.1f ps, %d pad buffers, trunk now %.1f ps" \
-      $port $trunk_mean $target $count [mean_arrival $trunk_sinks]]
-    # taps
-    set candidates [trunk_nets $port $clock_roots]
-    foreach root $clock_roots {
-      lassign [root_pins $root] input output
-      set sinks [sinks_behind [$output getNet]]
-      set latency [dict get $latencies [$root getName]]
-      lassign [$root getLocation] rx ry
-      set tried {}
-      set best {}
-      for {set try 0} {$try < $::clock_branch_tries} {incr try} {
-        set ranked {}
-        foreach net $candidates {
-          if {[lsearch -exact $tried $net] >= 0} continue
-          # the port's own net is slow with far loads: only roots beside the port take it
-          if {$net eq $port_net} {
-            lassign [port_location $port] px py
-            if {abs($px - $rx) + abs($py - $ry) > $::clock_port_reach * $dbu} continue
-          }
-          set arrivals {}
-          set distance 1e12
-          foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
-            lappend arrivals [arrival $iterm]
-            lassign [$iterm getAvgXY] found x y
-            set distance [expr {min($distance, abs($x - $rx) + abs($y - $ry))}]
-          }
-          if {![llength $arrivals]} continue
-          set at [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-          lappend ranked [list [expr {abs($at + $::clock_gate_wire_ps_per_um * $distance / $dbu + $latency - $target)}] $net]
-        }
-        if {![llength $ranked]} break
-        set net [lindex [lsort -real -index 0 $ranked] 0 1]
-        lappend tried $net
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set mean [mean_arrival $sinks]
-        puts [format "clock_gates:   try %s: input %.1f ps, sinks %.1f ps" [$net getName] [arrival $input] $mean]
-        if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} { set best [list $net $mean] }
-        if {abs($mean - $target) <= 4.0} break
-        set latency [expr {$mean - [arrival $input]}]
-      }
+    set root [odb::dbInst_create $block [$db findMaster $::clock_gate_root_buffer] "clock_root_$port"]
+    set root_net [odb::dbNet_create $block "clock_root_$port"]
+    $root_net setSigType CLOCK
+    $root setLocation {*}[port_location $port]
+    $root setPlacementStatus PLACED
+    foreach other $roots {
+      set input [lindex [root_pins $other] 0]
       $input disconnect
-      $input connect [lindex $best 0]
-      puts [format "clock_gates: %s branch %s on %s, %d sinks at %.1f ps" $port [$root getName] \
-        [[lindex $best 0] getName] [llength $sinks] [lindex $best 1]]
+      $input connect $root_net
     }
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
     estimate_parasitics -placement
+    set means [lmap other $roots { mean_arrival [root_sinks $other] }]
+    set target [tcl::mathfunc::max {*}$means]
+    if {$port eq "core_clk"} { set target [expr {max($target, $::clock_base_target)}] }
+    foreach other $roots mean $means {
+      puts [format "clock_gates: %s root %s, %d sinks at %.1f ps" $port [$other getName] [llength [root_sinks $other]] $mean]
+    }
+    foreach other $roots { pad_root $other $target }
     dict set targets $port $target
   }
   return $targets
+}
+
+# Pads one root up to the target: whole buffers while the gap is over half a buffer's delay, then the first
+# pad's size for the rest.
+proc pad_root {root target} {
+  set sinks [root_sinks $root]
+  set mean [mean_arrival $sinks]
+  set step 20.0
+  set count 0
+  while {$target - $mean > $step / 2 && $count < $::clock_pad_most} {
+    set output [lindex [root_pins $root] 1]
+    set name "clock_pad_[incr ::clock_pads]"
+    insert_buffer -buffer_cell $::clock_pad_buffer -net [get_nets [[$output getNet] getName]] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean_arrival $sinks]
+    set step [expr {max(5.0, $mean - $before)}]
+    incr count
+  }
+  trim_pad $root $target
+}
+
+# The size of the first pad behind a root, to land its sinks nearest the target.
+proc trim_pad {root target} {
+  set sinks [root_sinks $root]
+  set pad [first_pad $root]
+  if {$pad ne ""} {
+    set best {}
+    foreach size $::clock_pad_sizes {
+      $pad swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set mean [mean_arrival $sinks]
+      if {![llength $best] || abs($mean - $target) < abs([lindex $best 1] - $target)} { set best [list $size $mean] }
+    }
+    $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+  }
+  puts [format "clock_gates: root %s, %d pads, sinks at %.1f ps, target %.1f" [$root getName] [pad_count $root] \
+    [mean_arrival $sinks] $target]
+}
+
+# Once other loads have come onto the tree, the first pad of each root is sized again.
+proc refine_branches {branches targets} {
+  dict for {port roots} [clock_roots_joined $branches] {
+    foreach root $roots { trim_pad $root [dict get $targets $port] }
+  }
+}
+
+# Roots of each clock once joined: the loads of its root buffer, through their pads.
+proc clock_roots_joined {branches} {
+  set block [ord::get_db_block]
+  set result {}
+  foreach port {core_clk rx_clk ppi_clk apb_clk} {
+    set root_net [$block findNet "clock_root_$port"]
+    if {$root_net eq "NULL"} continue
+    set roots {}
+    set nets [list $root_net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[llength [root_sinks $inst]]} { lappend roots $inst }
+      }
+    }
+    dict set result $port $roots
+  }
+  return $result
 }

@@ -57,7 +57,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BRANCHES ON THE TRUNK
+set trunk_root [lindex [dict get [clock_roots $branches] core_clk] 0]
 set branch_targets [join_branches $branches]
+refine_branches $branches $branch_targets
 set table [open $::env(REPORT_DIR)/cts_clock_gates.tsv w]
 puts $table "gate\tmaster\tregisters\tclock_pin_ps\tregisters_ps"
 foreach gate [inferred_gates] {
@@ -87,7 +89,7 @@ proc late_arrival {pin} {
 }
 
 proc root_net {root} {
-  if {$root eq "core_clk"} { return [[[ord::get_db_block] findBTerm core_clk] getNet] }
+  if {$root eq "core_clk"} { return $::root_buffer_net }
   lassign [split $root /] inst pin
   return [[[[ord::get_db_block] findInst $inst] findITerm $pin] getNet]
 }
@@ -174,12 +176,10 @@ dict for {name root} $macro_roots {
   dict set macro_offsets $name [macro_offset [[[$block findInst $name] getMaster] getName]]
 }
 # The net that the core_clk root buffer drives, and the buffer's place, for the drive buffers.
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set root_buffer [$iterm getInst]
-  set root_buffer_net [[$root_buffer findITerm Y] getNet]
-  set root_buffer_location [$root_buffer getLocation]
-}
+# The clock's own root buffer beside the port, ahead of the trunk and the branches.
+set clock_root [$block findInst clock_root_core_clk]
+set root_buffer_net [[$clock_root findITerm Y] getNet]
+set root_buffer_location [$clock_root getLocation]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers {}
 set macro_drives {}
@@ -234,6 +234,13 @@ for {set round 0} {$round < 2} {incr round} {
     dict set taps $name [hang_macro $name $buffer $root $target $drive]
     trim_buffer $name $buffer $target
   }
+}
+
+# The macros' buffers load the trunk, so the branches take one more round, and the macros follow.
+refine_branches $branches $branch_targets
+foreach {name root} $macro_roots {
+  trim_buffer $name [dict get $macro_buffers $name] \
+    [expr {[mean_latency $base_pins] + [dict get $macro_offsets $name] - $macro_clock_bias}]
 }
 
 # Drive buffers that no macro took go.

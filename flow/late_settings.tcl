@@ -23,17 +23,14 @@ set clock_cluster_size 32
 set clock_cluster_diameter 50    ;# um
 set clock_trunk_layers M6-M7
 # Inferred gates and the engines on branches of their own: the root buffer of a branch, the engine gates' size,
-# the buffer that pads a trunk, how close a branch must land to its target and in how many tries, the wire's
-# price, and core_clk's least mean latency at the tree stage (ps), which the placement estimate reads some
+# the buffer that pads a root, the most pads of one root and the sizes that trim the first, and core_clk's least mean latency at the tree stage (ps), which the placement estimate reads some
 # 30 ps later than sign-off at the port registers.
 set clock_gate_root_buffer BUFx24_ASAP7_75t_L
 set engine_gate_cell ICGx5_ASAP7_75t_L
 set clock_pad_buffer BUFx12_ASAP7_75t_L
-set clock_branch_margin 5.0
-set clock_branch_tries 6
-set clock_gate_wire_ps_per_um 0.15
+set clock_pad_most 8
+set clock_pad_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_base_target 295.0
-set clock_port_reach 20.0        ;# um from the clock port within which a branch root may take the port's net
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_drive_buffer BUFx12_ASAP7_75t_L
 set macro_clock_bias 12          ;# ps; the routed layout reads the macro pins this much later against the registers
