@@ -138,7 +138,9 @@ proc net_clock_port {net} {
 # BRANCHES
 # Each clock net that drives inferred gates gives them a branch of their own: behind an engine gate a copy of
 # that gate (same clock, enable and test enable), elsewhere a root buffer. Each engine gate is a branch too,
-# since the tree builder does not balance the nets that it is given. Returns {net_to_build root_instance ...}.
+# since the tree builder does not balance the nets that it is given. Every branch root stands beside the clock
+# port and the tree builder takes each branch from there, so that the net that feeds the roots stays short: on
+# a long one the router's timer and the sign-off's read the wire up to three times apart. Returns {net_to_build root_instance ...}.
 proc gate_branches {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -152,6 +154,7 @@ proc gate_branches {} {
     if {![string match ICGx* [[$inst getMaster] getName]]} continue
     if {![under_any [plain_name [$inst getName]] $engine_paths]} continue
     $inst swapMaster [$db findMaster $::engine_gate_cell]
+    $inst setLocation {*}[port_location [net_clock_port [[$inst findITerm CLK] getNet]]]
     dict set branches [[$inst findITerm GCLK] getNet] $inst
   }
   set index 0
@@ -182,11 +185,7 @@ proc gate_branches {} {
       incr sx $x
       incr sy $y
     }
-    # An engine's copy stands among its gates; a root buffer beside the clock port, as the trunk's root does,
-    # since its branch spans the core like the trunk.
-    set location [list [expr {$sx / [llength $gates]}] [expr {$sy / [llength $gates]}]]
-    if {$output eq "Y"} { set location [port_location [net_clock_port $net]] }
-    $root setLocation {*}$location
+    $root setLocation {*}[port_location [net_clock_port $net]]
     $root setPlacementStatus PLACED
     dict set branches $branch $root
     incr index
@@ -292,7 +291,7 @@ proc root_sinks {root} {
 # The first pad behind a root: the pad that its output drives, if any.
 proc first_pad {root} {
   foreach iterm [[[lindex [root_pins $root] 1] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
+    if {[$iterm isInputSignal] && [string match clock_pad_buffer_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
   }
   return ""
 }
@@ -304,7 +303,7 @@ proc pad_count {root} {
     incr count
     set next ""
     foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+      if {[$iterm isInputSignal] && [string match clock_pad_buffer_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
     }
     set pad $next
   }
@@ -317,7 +316,7 @@ proc join_branches {branches} {
   set targets {}
   dict for {port roots} [clock_roots $branches] {
     set port_net [[$block findBTerm $port] getNet]
-    set root [odb::dbInst_create $block [$db findMaster $::clock_gate_root_buffer] "clock_root_$port"]
+    set root [odb::dbInst_create $block [$db findMaster $::clock_gate_root_buffer] "clock_root_buffer_$port"]
     set root_net [odb::dbNet_create $block "clock_root_$port"]
     $root_net setSigType CLOCK
     $root setLocation {*}[port_location $port]
@@ -351,9 +350,9 @@ proc pad_root {root target} {
   set count 0
   while {$target - $mean > $step / 2 && $count < $::clock_pad_most} {
     set output [lindex [root_pins $root] 1]
-    set name "clock_pad_[incr ::clock_pads]"
+    incr ::clock_pads
     insert_buffer -buffer_cell $::clock_pad_buffer -net [get_nets [[$output getNet] getName]] \
-      -buffer_name $name -net_name $name
+      -buffer_name clock_pad_buffer_$::clock_pads -net_name clock_pad_$::clock_pads
     estimate_parasitics -placement
     set before $mean
     set mean [mean_arrival $sinks]

@@ -177,7 +177,7 @@ dict for {name root} $macro_roots {
 }
 # The net that the core_clk root buffer drives, and the buffer's place, for the drive buffers.
 # The clock's own root buffer beside the port, ahead of the trunk and the branches.
-set clock_root [$block findInst clock_root_core_clk]
+set clock_root [$block findInst clock_root_buffer_core_clk]
 set root_buffer_net [[$clock_root findITerm Y] getNet]
 set root_buffer_location [$clock_root getLocation]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]

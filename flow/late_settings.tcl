@@ -40,6 +40,7 @@ set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 set scan_input_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10              ;# ps
 set hold_margin 8                ;# ps, over the 8 ps of uncertainty
+set shift_hold_margin 20         ;# ps, in the shift-mode ECO
 set hold_max_buffer_percent 8
 
 # ROUTING
