@@ -564,8 +564,12 @@ module avtp_vdec #(
 
   // SLICE ENGINES
   // Each engine runs on its own gated clock, which closes while the core is
-  // stopped and stays open in reset.
+  // stopped or the engine has nothing to do, and stays open in reset. The
+  // request comes from registers and from line_valid, so the enable settles
+  // early in the cycle.
   logic [ENGINES-1:0]        engine_clk;
+  logic [ENGINES-1:0]        engine_clock_request;
+  logic [ENGINES-1:0]        engine_clock_enable;
   logic [ENGINES-1:0]        engine_idle;
   logic [ENGINES-1:0]        pix_valid;
   logic [ENGINES-1:0]        pix_ready;
@@ -573,9 +577,11 @@ module avtp_vdec #(
   logic [ENGINES-1:0]        pix_last;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    assign engine_clock_enable[e] = core_clock_enable & engine_clock_request[e];
+
     clock_gate u_clock_gate (
       .clk         (core_clk),
-      .enable      (core_clock_enable),
+      .enable      (engine_clock_enable[e]),
       .test_enable (scan_en),
       .gated_clk   (engine_clk[e])
     );
@@ -600,7 +606,8 @@ module avtp_vdec #(
       .pix_ready     (pix_ready[e]),
       .pix_data      (pix_data[e]),
       .pix_last      (pix_last[e]),
-      .idle          (engine_idle[e])
+      .idle          (engine_idle[e]),
+      .clock_request (engine_clock_request[e])
     );
   end
 

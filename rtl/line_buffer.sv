@@ -13,7 +13,9 @@ module line_buffer (
 
   // CURRENT LINE
   input  logic        write_valid,
-  input  logic [25:0] write_data
+  input  logic [25:0] write_data,
+
+  output logic        busy               // a read or a macro command still in progress
 );
 
   // Pixel pair p is word p div 2 of macro p mod 2, pixel 2p in bits 25 to 0.
@@ -148,6 +150,9 @@ module line_buffer (
     return_bank <= {return_bank[1:0], read_go[1]};
   end
 
+  // The bank bits shift on every edge, so they keep the clock until the last read is home.
+  assign busy = reading | (command_enable != 2'd0) | (return_valid != 3'd0) | (return_bank != 3'd0);
+
   // PAIR QUEUE
   logic [DEPTH-1:0][51:0] pairs;
   logic [1:0]             pair_write;
@@ -180,6 +185,15 @@ module line_buffer (
       if (read_valid & read_ready) begin
         read_half <= ~read_half;
       end
+    end
+  end
+
+  // CHECKS
+  // A write command is only ever set with its enable, so with busy low neither macro is selected.
+  always_comb begin
+    if (!rst && !busy) begin
+      assert (command_enable == 2'd0 && command_write == 2'd0)
+        else $error("line buffer selects a macro while it is not busy");
     end
   end
 

@@ -29,7 +29,8 @@ module pixel_recon (
   input  logic        out_hold,
   output logic        out_valid,
   output logic        out_last,
-  output logic [25:0] out_data
+  output logic [25:0] out_data,
+  output logic        busy               // a pixel in the prepare or loop stage or at the output
 );
 
   // Co and Cg are carried in offset binary (sign bit inverted), so every
@@ -295,5 +296,6 @@ module pixel_recon (
   end
 
   assign out_data = left;
+  assign busy = prep_valid | loop_valid | out_valid;
 
 endmodule

@@ -30,7 +30,8 @@ module slice_engine (
   output logic [25:0]      pix_data,
   output logic             pix_last,
 
-  output logic             idle
+  output logic             idle,
+  output logic             clock_request   // the next edge may change a register
 );
 
   // LINE CONTROL
@@ -236,6 +237,7 @@ module slice_engine (
   // level write and the queue head.
   logic       level_valid;
   logic [2:0] level;
+  logic       rate_busy;
   logic [7:0][2:0] levels;
   logic [2:0] level_write;
   logic [2:0] level_read;
@@ -250,7 +252,8 @@ module slice_engine (
     .bits_co     (group_bits_co),
     .bits_cg     (group_bits_cg),
     .level_valid (level_valid),
-    .level       (level)
+    .level       (level),
+    .busy        (rate_busy)
   );
 
   always_ff @(posedge clk) begin
@@ -440,6 +443,7 @@ module slice_engine (
   logic        out_valid;
   logic        out_last;
   logic [25:0] out_data;
+  logic        recon_busy;
 
   pixel_recon u_recon (
     .clk          (clk),
@@ -465,7 +469,8 @@ module slice_engine (
     .out_hold     (out_hold),
     .out_valid    (out_valid),
     .out_last     (out_last),
-    .out_data     (out_data)
+    .out_data     (out_data),
+    .busy         (recon_busy)
   );
 
   ich_history u_history (
@@ -483,6 +488,8 @@ module slice_engine (
   assign line_end = out_valid & out_last;
 
   // LINE MEMORY
+  logic line_busy;
+
   line_buffer u_line (
     .clk         (clk),
     .rst         (rst),
@@ -493,7 +500,8 @@ module slice_engine (
     .read_ready  (above_ready),
     .read_data   (above_data),
     .write_valid (out_valid),
-    .write_data  (out_data)
+    .write_data  (out_data),
+    .busy        (line_busy)
   );
 
   // OUTPUT QUEUE
@@ -545,5 +553,21 @@ module slice_engine (
   assign pix_data = output_head[25:0];
   assign pix_last = output_head[26];
   assign idle = ~active & ~pix_valid;
+
+  // CLOCK REQUEST
+  // No register of the engine changes while this is low, in any state that reset leads to. push, report,
+  // group_valid, parse_done, out_last, the write commands and the macros' read registers need no term,
+  // because a term below is always set while they are.
+  assign clock_request = rst | line_valid | active | pix_valid | parsing | rate_busy | (queue_count != 3'd0)
+                       | request_valid | recon_busy | line_busy;
+
+  // CHECKS
+  // With the request low no step is taken and the line memory is still.
+  always_comb begin
+    if (!clock_request) begin
+      assert (!start && !fetch && !go_a && !go_b && !parse_done && !issue && !output_pop && !out_last)
+        else $error("slice engine moves with its clock request low");
+    end
+  end
 
 endmodule
