@@ -6,10 +6,10 @@ root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/unit/slice_engine}
 mkdir -p "$work"
 
-verilator --binary --timing -j 2 --top-module tb_slice_engine \
+verilator --binary --timing --assert -j 2 --top-module tb_slice_engine \
   -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-BLKSEQ -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --Mdir "$work/obj" -o tb_slice_engine \
-  "$here/tb_slice_engine.sv" "$here/fakeram_256x64.sv" \
+  "$here/tb_slice_engine.sv" "$here/fakeram_256x64.sv" "$here/clock_gate_cell.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/slice_engine.sv" "$root/rtl/vlc_decoder.sv" "$root/rtl/rate_control.sv" \
   "$root/rtl/pixel_recon.sv" "$root/rtl/ich_history.sv" "$root/rtl/line_buffer.sv" \
   "$root/rtl/sram_256x64.sv" > "$work/build.log"

@@ -7,6 +7,8 @@ module tb_slice_engine;
   localparam int MAX_GROUPS = 1 << 14;
   localparam int MAX_PIXELS = 3 * MAX_GROUPS;
   localparam int PATIENCE = 20000;
+  localparam int GAP = 200;                 // idle cycles before every fourth line
+  localparam int GAP_CLOSED_MIN = 90;       // percent of a gap with the engine's clock stopped
 
   logic clk;
   logic rst;
@@ -36,8 +38,79 @@ module tb_slice_engine;
   logic [25:0]      pix_data;
   logic             pix_last;
   logic             idle;
+  logic             clock_request;
+  logic             engine_clk;
 
-  slice_engine dut (.*);
+  // The engine runs on its own gated clock, as in the block, and an ungated copy beside it must give
+  // the same outputs in every cycle.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_request),
+    .test_enable (1'b0),
+    .gated_clk   (engine_clk)
+  );
+
+  slice_engine dut (
+    .clk           (engine_clk),
+    .rst           (rst),
+    .cfg_groups    (cfg_groups),
+    .cfg_rc_target (cfg_rc_target),
+    .line_valid    (line_valid),
+    .line_ready    (line_ready),
+    .line_above    (line_above),
+    .mw_valid      (mw_valid),
+    .mw_ready      (mw_ready),
+    .mw_data       (mw_data),
+    .group_valid   (group_valid),
+    .group_bits_y  (group_bits_y),
+    .group_bits_co (group_bits_co),
+    .group_bits_cg (group_bits_cg),
+    .parse_done    (parse_done),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .pix_last      (pix_last),
+    .idle          (idle),
+    .clock_request (clock_request)
+  );
+
+  // UNGATED COPY
+  logic             free_line_ready;
+  logic [2:0]       free_mw_ready;
+  logic             free_group_valid;
+  logic [5:0]       free_group_bits_y;
+  logic [5:0]       free_group_bits_co;
+  logic [5:0]       free_group_bits_cg;
+  logic             free_parse_done;
+  logic             free_pix_valid;
+  logic [25:0]      free_pix_data;
+  logic             free_pix_last;
+  logic             free_idle;
+  logic             free_clock_request;
+
+  slice_engine free_running (
+    .clk           (clk),
+    .rst           (rst),
+    .cfg_groups    (cfg_groups),
+    .cfg_rc_target (cfg_rc_target),
+    .line_valid    (line_valid),
+    .line_ready    (free_line_ready),
+    .line_above    (line_above),
+    .mw_valid      (mw_valid),
+    .mw_ready      (free_mw_ready),
+    .mw_data       (mw_data),
+    .group_valid   (free_group_valid),
+    .group_bits_y  (free_group_bits_y),
+    .group_bits_co (free_group_bits_co),
+    .group_bits_cg (free_group_bits_cg),
+    .parse_done    (free_parse_done),
+    .pix_valid     (free_pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (free_pix_data),
+    .pix_last      (free_pix_last),
+    .idle          (free_idle),
+    .clock_request (free_clock_request)
+  );
 
   // VECTORS
   int          line_count;
@@ -130,6 +203,15 @@ module tb_slice_engine;
   int          line_start_cycle [MAX_LINES];
   logic        finished;
 
+  // gate
+  int          closed_cycles;
+  int          gap_left;
+  int          gap_line;                  // line whose gap has been held
+  int          gap_cycles;
+  int          gap_closed;
+  int          differences;
+  int          idle_requests;             // idle with no line offered, yet the request high
+
   // demultiplexer model
   logic [63:0] fifo [3][FIFO_DEPTH];
   int          fifo_count [3];
@@ -180,6 +262,13 @@ module tb_slice_engine;
     check_pixel = 0;
     stall = 0;
     finished = 1'b0;
+    closed_cycles = 0;
+    gap_left = 0;
+    gap_line = 0;
+    gap_cycles = 0;
+    gap_closed = 0;
+    differences = 0;
+    idle_requests = 0;
     for (int k = 0; k < 3; k++) begin
       fifo_count[k] = 0;
     end
@@ -308,6 +397,41 @@ module tb_slice_engine;
         progress = 1'b1;
       end
 
+      // gated and ungated copies
+      if (line_ready !== free_line_ready || mw_ready !== free_mw_ready || group_valid !== free_group_valid
+          || parse_done !== free_parse_done || pix_valid !== free_pix_valid || idle !== free_idle
+          || clock_request !== free_clock_request
+          || (group_valid && {group_bits_y, group_bits_co, group_bits_cg}
+                             !== {free_group_bits_y, free_group_bits_co, free_group_bits_cg})
+          || (pix_valid && {pix_last, pix_data} !== {free_pix_last, free_pix_data})) begin
+        if (differences < 5) begin
+          $error("cycle %0d: the gated engine's outputs differ from the ungated copy's", cycle);
+        end
+        differences++;
+      end
+
+      // gate share, over the run and in the idle gaps
+      if (!clock_request) begin
+        closed_cycles++;
+      end
+      // An idle engine that is offered no line has nothing in flight, so idle would serve as the
+      // request too. The request's further terms are kept for the proof of the gate.
+      if (idle && !line_valid && clock_request) begin
+        idle_requests++;
+      end
+      if (gap_left > 0) begin
+        gap_cycles++;
+        if (!clock_request) begin
+          gap_closed++;
+        end
+        gap_left--;
+        progress = 1'b1;
+      end else if (line_index > 0 && line_index % 4 == 0 && gap_line != line_index && check_line == line_index
+                   && !line_valid) begin
+        gap_left = GAP;
+        gap_line = line_index;
+      end
+
       // watchdog
       if (progress) begin
         idle_cycles = 0;
@@ -330,7 +454,8 @@ module tb_slice_engine;
       pix_ready <= draw(4) >= stall;
       if (line_valid && line_ready) begin
         line_valid <= 1'b0;
-      end else if (!line_valid && demux_line < 0 && line_index < line_count && line_ready && draw(3) == 0) begin
+      end else if (!line_valid && demux_line < 0 && line_index < line_count && line_ready && draw(3) == 0
+                   && gap_left == 0 && (line_index % 4 != 0 || gap_line == line_index || line_index == 0)) begin
         line_valid <= 1'b1;
         line_above <= line_above_held[line_index] != 0;
         cfg_groups <= 9'(line_groups[line_index]);
@@ -354,6 +479,21 @@ module tb_slice_engine;
         end
       end
       $display("%0d cycles for %0d lines", cycle, line_count);
+      $display("engine clock stopped in %0d of %0d cycles (%0.1f%%), in the idle gaps %0d of %0d (%0.1f%%)",
+               closed_cycles, cycle, 100.0 * closed_cycles / cycle, gap_closed, gap_cycles,
+               gap_cycles == 0 ? 0.0 : 100.0 * gap_closed / gap_cycles);
+      if (gap_cycles == 0 || 100 * gap_closed < GAP_CLOSED_MIN * gap_cycles) begin
+        $error("engine clock stopped in too few cycles of the idle gaps");
+        failed++;
+      end
+      if (idle_requests != 0) begin
+        $error("%0d cycles idle with no line offered and the clock request high", idle_requests);
+        failed++;
+      end
+      if (differences != 0) begin
+        $error("%0d cycles with the gated engine's outputs unlike the ungated copy's", differences);
+        failed++;
+      end
       $display("slice_engine: %0d passed, %0d failed", passed, failed);
       if (failed != 0) begin
         $fatal(1, "slice engine unit test failed");
