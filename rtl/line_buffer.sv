@@ -15,7 +15,7 @@ module line_buffer (
   input  logic        write_valid,
   input  logic [25:0] write_data,
 
-  output logic        busy               // a read or a macro command still in progress
+  output logic [8:0]  activity           // reads, macro commands and returns in progress
 );
 
   // Pixel pair p is word p div 2 of macro p mod 2, pixel 2p in bits 25 to 0.
@@ -151,7 +151,7 @@ module line_buffer (
   end
 
   // The bank bits shift on every edge, so they keep the clock until the last read is home.
-  assign busy = reading | (command_enable != 2'd0) | (return_valid != 3'd0) | (return_bank != 3'd0);
+  assign activity = {reading, command_enable, return_valid, return_bank};
 
   // PAIR QUEUE
   logic [DEPTH-1:0][51:0] pairs;
@@ -189,11 +189,11 @@ module line_buffer (
   end
 
   // CHECKS
-  // A write command is only ever set with its enable, so with busy low neither macro is selected.
+  // A write command is only ever set with its enable, so with no activity neither macro is selected.
   always_comb begin
-    if (!rst && !busy) begin
+    if (!rst && activity == '0) begin
       assert (command_enable == 2'd0 && command_write == 2'd0)
-        else $error("line buffer selects a macro while it is not busy");
+        else $error("line buffer selects a macro with no activity");
     end
   end
 

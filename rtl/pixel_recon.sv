@@ -30,7 +30,7 @@ module pixel_recon (
   output logic        out_valid,
   output logic        out_last,
   output logic [25:0] out_data,
-  output logic        busy               // a pixel in the prepare or loop stage or at the output
+  output logic [2:0]  activity           // pixels in the prepare and loop stages and at the output
 );
 
   // Co and Cg are carried in offset binary (sign bit inverted), so every
@@ -296,6 +296,6 @@ module pixel_recon (
   end
 
   assign out_data = left;
-  assign busy = prep_valid | loop_valid | out_valid;
+  assign activity = {prep_valid, loop_valid, out_valid};
 
 endmodule

@@ -14,7 +14,7 @@ module rate_control (
   // LEVEL OF THE NEXT GROUP
   output logic       level_valid,       // two cycles after update
   output logic [2:0] level,
-  output logic       busy               // an update still on its way to the level
+  output logic [1:0] activity           // an update still on its way to the level
 );
 
   logic               delta_valid;
@@ -67,7 +67,7 @@ module rate_control (
     end
   end
 
-  assign busy = delta_valid | level_valid;
+  assign activity = {delta_valid, level_valid};
 
   // LEVEL
   // q = min(7, F div 64), 0 while F < 0

@@ -237,7 +237,7 @@ module slice_engine (
   // level write and the queue head.
   logic       level_valid;
   logic [2:0] level;
-  logic       rate_busy;
+  logic [1:0] rate_activity;
   logic [7:0][2:0] levels;
   logic [2:0] level_write;
   logic [2:0] level_read;
@@ -253,7 +253,7 @@ module slice_engine (
     .bits_cg     (group_bits_cg),
     .level_valid (level_valid),
     .level       (level),
-    .busy        (rate_busy)
+    .activity    (rate_activity)
   );
 
   always_ff @(posedge clk) begin
@@ -443,7 +443,7 @@ module slice_engine (
   logic        out_valid;
   logic        out_last;
   logic [25:0] out_data;
-  logic        recon_busy;
+  logic [2:0]  recon_activity;
 
   pixel_recon u_recon (
     .clk          (clk),
@@ -470,7 +470,7 @@ module slice_engine (
     .out_valid    (out_valid),
     .out_last     (out_last),
     .out_data     (out_data),
-    .busy         (recon_busy)
+    .activity     (recon_activity)
   );
 
   ich_history u_history (
@@ -488,7 +488,7 @@ module slice_engine (
   assign line_end = out_valid & out_last;
 
   // LINE MEMORY
-  logic line_busy;
+  logic [8:0] line_activity;
 
   line_buffer u_line (
     .clk         (clk),
@@ -501,7 +501,7 @@ module slice_engine (
     .read_data   (above_data),
     .write_valid (out_valid),
     .write_data  (out_data),
-    .busy        (line_busy)
+    .activity    (line_activity)
   );
 
   // OUTPUT QUEUE
@@ -558,8 +558,11 @@ module slice_engine (
   // No register of the engine changes while this is low, in any state that reset leads to. push, report,
   // group_valid, parse_done, out_last, the write commands and the macros' read registers need no term,
   // because a term below is always set while they are.
-  assign clock_request = rst | line_valid | active | pix_valid | parsing | rate_busy | (queue_count != 3'd0)
-                       | request_valid | recon_busy | line_busy;
+  logic [23:0] clock_terms;
+
+  assign clock_terms = {rst, line_valid, active, output_count, parsing, rate_activity, queue_count, request_valid,
+                        recon_activity, line_activity};
+  assign clock_request = clock_terms != '0;
 
   // CHECKS
   // With the request low no step is taken and the line memory is still.
