@@ -221,7 +221,8 @@ lef-check:
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
-# outline, which read the sign-off's parasitics, the scan shift, the four-state check and the mutant proofs.
+# outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs and
+# the proofs of the engines' clock gates.
 SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
@@ -249,6 +250,7 @@ project-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory engine-gate || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory lef-check || status=1;) \
 	exit $$status
 
@@ -329,6 +331,11 @@ include tools/mutant_proofs.mk
 include tests/mutants/induction.mk
 .PHONY: mutant-proofs
 mutant-proofs: mutant-equivalence mutant-induction
+
+# ENGINE CLOCK GATES
+# The lemma of the engines' clock request and the gated engine's equivalence with the frozen one
+# (tests/engine_gate).
+include tests/engine_gate/engine_gate.mk
 
 # MODELS AND PROJECT CHECKS
 include model/murphi/model.mk
