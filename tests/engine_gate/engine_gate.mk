@@ -2,24 +2,26 @@
 # The lemma: no flip-flop of the slice engine changes while its clock request is low, in every state
 # reachable from reset. The equivalence: the engine with each flip-flop enabled by its request keeps the
 # registers and outputs of the frozen engine on a free clock, from a start of zeros. Both read the
-# engine's own RTL with the line buffer's read data free. ENGINE_GATE_BREAK=1 drops line_valid from the
-# request, so the gate stays closed on a line start, which both proofs must refute.
+# engine's own RTL with the line buffer's read data free. ENGINE_GATE_PATCH=FILE proves a patched engine
+# instead. ENGINE_GATE_BREAK=1 applies request_without_line_valid.patch, which drops line_valid from the
+# request, so the gate stays closed on a line start, and both proofs must refute it.
 ENGINE_GATE_DIR = $(BUILD)/engine_gate
 ENGINE_GATE_FROZEN := f1d28bb
 ENGINE_GATE_UNITS := slice_engine vlc_decoder rate_control pixel_recon ich_history line_buffer sram_256x64
 ENGINE_GATE_BREAK ?=
+ENGINE_GATE_PATCH ?= $(if $(ENGINE_GATE_BREAK),tests/engine_gate/request_without_line_valid.patch)
 ENGINE_GATE_DEPTH := 4
 ENGINE_GATE_SOLVER := smtbmc z3
 
 .PHONY: engine-gate engine-gate-proof engine-gate-equivalence
 engine-gate: engine-gate-proof engine-gate-equivalence
 
-# The engine's RTL in $(1)/rtl, with the request patched when asked to break it.
+# The engine's RTL in $(1)/rtl, patched when asked.
 define engine_gate_sources
 	rm -rf $(1)
 	mkdir -p $(1)/rtl
 	cp $(addprefix rtl/,$(addsuffix .sv,$(ENGINE_GATE_UNITS))) $(1)/rtl
-	$(if $(ENGINE_GATE_BREAK),patch --no-backup-if-mismatch -s -p1 -d $(1) < tests/engine_gate/request_without_line_valid.patch)
+	$(if $(ENGINE_GATE_PATCH),patch --no-backup-if-mismatch -s -p1 -d $(1) < $(ENGINE_GATE_PATCH))
 endef
 
 # The solver's run in $(1) on $(1)/proof.sby; a time-out or an undecided proof fails.
