@@ -562,7 +562,7 @@ module slice_engine (
 
   assign clock_terms = {rst, line_valid, active, output_count, parsing, rate_activity, queue_count, request_valid,
                         recon_activity, line_activity};
-  assign clock_request = clock_terms != '0;
+  assign clock_request = |clock_terms;
 
   // CHECKS
   // With the request low no step is taken and the line memory is still.
