@@ -214,3 +214,50 @@ drop scaled to about 78 mW were found sound.
      - no unit changed, since the flow at 1.000 ns met the failing set
        (run 17). The equivalence job in CI proves the grade's placed netlist
        equal to the frozen RTL (runs 18 and 19).
+
+Release 1.2 power
+-----------------
+
+Release 1.2 gates register clocks to lower the block's power. The cases below
+concern the slice engines' clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Release 1.1's standard cells draw 26.1 mW of the block's 66.1 mW at
+       850 MHz, 96% of it in registers and the clock tree (run 20). Each
+       engine's clock gate closes only while the core is stopped, so an
+       engine's registers and line buffer macros take every clock edge
+       between lines and while the engine waits for work.
+     - serious
+     - Each engine's gate also closes while the engine asks for no clock. The
+       enable is ``core_clock_enable`` and the engine's ``clock_request``,
+       which is set in reset, while a line is offered and while any stage of
+       the engine holds work (*avtp_vdec specification*, section Engine
+       clocks).
+     - the slice engine unit test (clock stopped in all 1,000 cycles of its
+       idle gaps, 8.0% and 7.8% of all cycles of the two vector sets)
+   * - P2
+     - A gate that closes while a register of the engine would still change
+       (the line buffer's last write of a line, a read return, the rate
+       control's update, a pixel in the reconstruction) or while the core is
+       in reset loses an edge that the engine needs. The locked testbench
+       need not see it: its build evaluates no assertion, and a lost edge
+       shows at the outputs only in some lines.
+     - serious
+     - Every register that moves on its own is a term of the request, and
+       the request is held high in reset. A proof shows that no flip-flop of
+       the engine changes while the request is low, and a pair proof that
+       the gated engine keeps the registers and outputs of release 1.1's
+       engine on a free clock, with the macros' read data free.
+     - ``make engine-gate`` in the project checks of ``make signoff`` (both
+       proofs refuted the request without ``line_valid``), and the unit
+       test's comparison with an ungated engine in every cycle, with
+       assertions on

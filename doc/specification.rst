@@ -530,6 +530,60 @@ Each domain's stopped acknowledgment is synchronized into STATUS. Each domain
 loads its shadow copy of the configuration only when enable rises while it is
 stopped.
 
+Engine clocks
+~~~~~~~~~~~~~
+
+Each slice engine, its line buffer macros included, runs on a clock of its own
+from ``core_clk`` through a clock gate. The gate's enable is
+``core_clock_enable`` from the core control and the engine's own
+``clock_request``. The gate samples the enable while ``core_clk`` is low, so a
+request raised in a cycle lets the edge at the end of that cycle through, and
+no cycle of the engine is lost.
+
+An engine is idle when it holds no line in decode (``active`` low) and no pixel
+in its output queue (``pix_valid`` low), which is its ``idle`` output. The
+engine raises ``clock_request`` from these registers and inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - set while
+   * - ``rst``
+     - the core is in reset, so that every synchronous reset takes effect
+   * - ``line_valid``
+     - the demultiplexer offers a line
+   * - ``active``
+     - a line is in decode
+   * - ``output_count``
+     - pixels wait in the output queue
+   * - ``parsing``
+     - the parser works on the line's groups
+   * - rate control ``delta_valid``, ``level_valid``
+     - a group size is on its way to the level
+   * - ``queue_count``
+     - groups wait in the group queue
+   * - ``request_valid``
+     - a pixel waits for the reconstruction
+   * - reconstruction ``prep_valid``, ``loop_valid``, ``out_valid``
+     - a pixel is in the reconstruction
+   * - line buffer ``reading``, ``command_enable``, ``return_valid``, ``return_bank``
+     - reads of the line above, a macro command or a read return is under way
+
+The clock of a running engine therefore stops once the last pixel of its line
+has left the output queue and the line buffer's last write is done, and it
+restarts in the cycle in which the next line is offered. While the core is
+stopped, or the engine is idle with no line offered, the clock does not run.
+In ``shift`` mode ``scan_en`` opens every gate.
+
+In operation the other terms are set only while ``active`` or
+``output_count`` is set too, which the slice engine unit test checks in every
+cycle, so the clock runs exactly while the engine is not idle, a line is
+offered or the core is in reset. The other terms stand in the request because
+with them no register of the engine can take a new value while the request is
+low, in any state that reset leads to, which the proof of the gate needs
+(*Engine clock gate proofs*).
+
 Units
 -----
 
