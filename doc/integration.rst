@@ -500,9 +500,9 @@ listed below.
        and the registers of its stages (*avtp_vdec specification*, section
        Engine clocks). The rate control, reconstruction and line buffer report
        their stages on an ``activity`` output.
-     - The power of release 1.1 at 850 MHz: the standard cells draw 26.1 mW
-       of the block's 66.1 mW, 96% of it in registers and the clock tree, and
-       the engine gates closed only while the core was stopped.
+     - The power of release 1.1 at 850 MHz (run 20): the standard cells draw
+       26.1 mW of the block's 66.1 mW, 96% of it in registers and the clock
+       tree, and the engine gates closed only while the core was stopped.
      - ``make engine-gate`` (no engine register changes with the request low,
        and the gated engine holds the registers and outputs of f1d28bb's),
        the slice engine unit test (outputs equal to an ungated copy's in every
