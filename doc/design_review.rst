@@ -258,6 +258,7 @@ concern the slice engines' clock gates.
        the gated engine keeps the registers and outputs of release 1.1's
        engine on a free clock, with the macros' read data free.
      - ``make engine-gate`` in the project checks of ``make signoff`` (both
-       proofs refuted the request without ``line_valid``), and the unit
-       test's comparison with an ungated engine in every cycle, with
-       assertions on
+       proofs refuted the request without ``line_valid``), the unit test's
+       comparison with an ungated engine in every cycle, with assertions on,
+       and the engine's checks in the four-state check of the block (``make
+       xcheck``, whose simulator stopped on them with the same request)
