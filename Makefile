@@ -222,6 +222,8 @@ lef-check:
 # The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
 # outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the
 # clock gating figures, the clocking of every register in the flow's shift timing and the abstract.
+# outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs and
+# the proofs of the engines' clock gates.
 SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
@@ -252,6 +254,7 @@ project-checks:
 	$(MAKE) --no-print-directory gating-figures || status=1; \
 	$(MAKE) --no-print-directory shift-clocking || status=1; \
 	$(MAKE) --no-print-directory lef-check || status=1; \
+	$(MAKE) --no-print-directory engine-gate || status=1; \
 	exit $$status
 
 # CI GATE
@@ -331,6 +334,11 @@ include tools/mutant_proofs.mk
 include tests/mutants/induction.mk
 .PHONY: mutant-proofs
 mutant-proofs: mutant-equivalence mutant-induction
+
+# ENGINE CLOCK GATES
+# The lemma of the engines' clock request and the gated engine's equivalence with the frozen one
+# (tests/engine_gate).
+include tests/engine_gate/engine_gate.mk
 
 # MODELS AND PROJECT CHECKS
 include model/murphi/model.mk
