@@ -218,8 +218,9 @@ drop scaled to about 78 mW were found sound.
 Release 1.2 power
 -----------------
 
-Release 1.2 gates register clocks to lower the block's power. The cases below
-concern the slice engines' clock gates.
+Release 1.2 gates the register clocks of both grades: synthesis infers a gate
+for each register bank with an enable, and each slice engine's gate also
+closes while its engine is idle. The cases below concern that revision.
 
 .. list-table::
    :header-rows: 1
@@ -231,34 +232,72 @@ concern the slice engines' clock gates.
      - fix
      - covered by
    * - P1
-     - Release 1.1's standard cells draw 26.1 mW of the block's 66.1 mW at
-       850 MHz, 96% of it in registers and the clock tree (run 20). Each
-       engine's clock gate closes only while the core is stopped, so an
-       engine's registers and line buffer macros take every clock edge
-       between lines and while the engine waits for work.
+     - The engine gate by activity is proved against the frozen RTL on the
+       whole top by an induction of two copies. A frozen register that loads
+       at the first edge after a line ends has the next state ``D``, the
+       gated one ``open ? D : Q``, and these differ wherever ``D`` differs
+       from ``Q`` in a reachable state. Two copies of 19,677 registers and
+       229,376 macro bits are not inductive at any practical depth, because
+       a line-buffer word that differs shows at the outputs a line later.
      - serious
-     - Each engine's gate also closes while the engine asks for no clock. The
-       enable is ``core_clock_enable`` and the engine's ``clock_request``,
-       which is set in reset, while a line is offered and while any stage of
-       the engine holds work (*avtp_vdec specification*, section Engine
+     - The proof is built on one copy. A lemma in the RTL says that while
+       the request is low no engine register would change and no line
+       buffer is selected; it is proved by induction on the gated engine
+       alone with the macros' read data free. A pair proof of the gated and
+       frozen engine (read from commit f1d28bb) then shows equal registers
+       and outputs in every reachable state. Idle is defined from the
+       engine's own signals (*avtp_vdec specification*, section Engine
        clocks).
-     - the slice engine unit test (clock stopped in all 1,000 cycles of its
-       idle gaps, 8.0% and 7.8% of all cycles of the two vector sets)
+     - ``make engine-gate`` in the project checks of ``make signoff``
+       (``engine-gate-proof`` and ``engine-gate-equivalence``; both refuted
+       a request without ``line_valid``), the slice engine unit test with
+       assertions on, and the four-state check (``make xcheck``)
    * - P2
-     - A gate that closes while a register of the engine would still change
-       (the line buffer's last write of a line, a read return, the rate
-       control's update, a pixel in the reconstruction) or while the core is
-       in reset loses an edge that the engine needs. The locked testbench
-       need not see it: its build evaluates no assertion, and a lost edge
-       shows at the outputs only in some lines.
-     - serious
-     - Every register that moves on its own is a term of the request, and
-       the request is held high in reset. A proof shows that no flip-flop of
-       the engine changes while the request is low, and a pair proof that
-       the gated engine keeps the registers and outputs of release 1.1's
-       engine on a free clock, with the macros' read data free.
-     - ``make engine-gate`` in the project checks of ``make signoff`` (both
-       proofs refuted the request without ``line_valid``), the unit test's
-       comparison with an ungated engine in every cycle, with assertions on,
-       and the engine's checks in the four-state check of the block (``make
-       xcheck``, whose simulator stopped on them with the same request)
+     - A mutant that holds an engine gate's enable at 1 behaves as the
+       frozen RTL, which P1 proves has the same outputs, so no run of the
+       locked testbench can kill it, and the testbench is locked.
+     - minor
+     - The sign-off replaces a mutant that its own proof shows changes no
+       output. One that it leaves undecided is answered by the project's
+       proofs with the lemma of P1: the request held at 1 is proved
+       equivalent in ``make engine-gate-equivalence
+       ENGINE_GATE_PATCH=tests/engine_gate/request_held_open.patch``.
+     - the sign-off's mutant check of the closing run and ``make
+       mutant-proofs``
+   * - P3
+     - If the standard-cell power were ``power_mw`` less only the 18.5 mW
+       that the limits add for IR, release 1.1 would give 47.6 mW, and the
+       line buffers' Liberty clock power, which the engine gates stop, would
+       count as a standard-cell saving.
+     - minor
+     - Standard-cell power is the sign-off's ``power_mw`` less its
+       ``macro_power_mw`` (Liberty power of the macros and the IR share):
+       26.1 mW at 850 MHz and 30.3 mW at 1 GHz for release 1.1, with the
+       macro part reported apart. About 19 mW of it is clock power into
+       registers that hold, which gating can reach.
+     - run 20 (release 1.1's split) and the closing run's power figures
+       beside it
+   * - P4
+     - With ``scan_en`` held at 1, a timer that passes no rising edge
+       through a gate whose test enable is held at 1 would leave every
+       register behind a gate untimed in the flow's own shift analysis, so
+       the flow's shift hold repair would miss what the sign-off finds.
+     - minor
+     - The registers that the router's timer leaves unclocked in ``shift``
+       were counted on release 1.1's database: none, since that timer turns
+       off only the arc for enable and test enable both low. The flow keeps
+       the hand-off shift SDC, and ``make shift-clocking`` fails if a
+       register of the final database is ever left unclocked.
+     - ``make shift-clocking`` on release 1.1 (run 20) and in the project
+       checks of the closing run
+   * - P5
+     - Release 1.2 changes the RTL and the synthesis of both levels, and its
+       proofs compare against the frozen RTL, which a checkout of release
+       1.2 does not hold.
+     - minor
+     - From release 1.2 on the head builds release 1.2. Releases 1.0 and
+       1.1 rebuild from commit f1d28bb. The proofs read the frozen engine
+       from that commit into the build folder (``git show``) and stop when
+       it can't be read.
+     - ``make engine-gate`` from the clean checkout of the closing run, and
+       ``ENGINE_GATE_FROZEN`` set to an unknown commit, which stops it

@@ -736,3 +736,38 @@ after global placement into 32 chains of at most 800 flops, each within one
 clock domain. Clock gates take ``scan_en`` as their test enable. No chain ends
 on a synchronizer's first stage, and the reset synchronizers stay off the
 chains. The scan ports stand in the RTL with ``scan_out`` tied low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b8c48cd, the last change of ``rtl/``. The
+testbench's runs (twelve since run 14) pass on it, coverage reaches the 90%
+bar, and the flow takes it to a routed layout. The core outline is frozen
+with it at 216.00 x 187.92 um (die 220.32 x 192.24 um), set in the flow
+settings and held by the floorplan check. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.
+Tests, constraints and the flow may still change within that outline.
+
+Release 1.1 (commit f1d28bb) carries the same RTL. Release 1.2 changes it as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - checked by
+   * - Each slice engine's clock gate closes while its engine asks for no
+       clock (``clock_request`` low), and no longer only while the core is
+       stopped. The request is one OR of the engine's reset, ``line_valid``
+       and the registers of its stages (*avtp_vdec specification*, section
+       Engine clocks). The rate control, reconstruction and line buffer report
+       their stages on an ``activity`` output.
+     - The power of release 1.1 at 850 MHz (run 20): the standard cells draw
+       26.1 mW of the block's 66.1 mW, 96% of it in registers and the clock
+       tree, and the engine gates closed only while the core was stopped.
+     - ``make engine-gate`` (no engine register changes with the request low,
+       and the gated engine holds the registers and outputs of f1d28bb's),
+       the slice engine unit test (outputs equal to an ungated copy's in every
+       cycle, the clock stopped in every cycle of its idle gaps), and the
+       testbench's runs through the sign-off.

@@ -46,6 +46,9 @@ foreach trim $trims { puts "eco: clock of $trim" }
 
 # ECO ON THE ROUTED DESIGN
 # Setup at SS and hold at both corners on extracted wires; each round reroutes what it touched and extracts again.
+# A flow-only slew limit under the cells' 320 ps leaves room for the sign-off's extraction, which read a long
+# scan hop at 320.9 ps where the router's timer saw it within the limit.
+set_max_transition $eco_max_slew [current_design]
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
   -hold_args [list -max_buffer_percent $hold_max_buffer_percent] -skip_antennas

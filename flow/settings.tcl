@@ -39,7 +39,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICGx*DC*}
 # Synthesis puts a kit gate in front of each register bank with an enable of at least this many bits; the
 # width was chosen from the gate count against the measured power (run records of release 1.2).
 set clock_gate_cell ICGx1_ASAP7_75t_R
-set clock_gate_min_bits 16
+set clock_gate_min_bits 4
 # Cloning by location after global placement: at most this many registers and this span (um) behind one gate,
 # and the gate's size by its count of registers.
 set clock_gate_cluster_size 20
