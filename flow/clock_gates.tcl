@@ -114,7 +114,50 @@ proc cluster_clock_gates {} {
     }
   }
   close $table
+  connect_test_enables
   puts "clock_gates: [dict size $groups] enables, $before gates from synthesis, $after after cloning by location"
+}
+
+# Each inferred gate takes its test enable from the nearest net of the scan_en tree that feeds scan flops and has
+# room, since the copies would otherwise all load the net of the gate that they copy.
+proc connect_test_enables {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $net $x $y $loads]
+  }
+  if {![dict size $leaves]} { error "connect_test_enables: no leaf of the scan_en tree" }
+  foreach gate [inferred_gates] {
+    set pin [$gate findITerm SE]
+    set old [$pin getNet]
+    lassign [$gate getLocation] gx gy
+    set best {}
+    dict for {name leaf} $leaves {
+      lassign $leaf net x y loads
+      if {$net ne $old && $loads >= $::scan_enable_fanout + 2} continue
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $name] }
+    }
+    set name [lindex $best 1]
+    lassign [dict get $leaves $name] net x y loads
+    if {$net eq $old} continue
+    $pin disconnect
+    $pin connect $net
+    dict set leaves $name [list $net $x $y [expr {$loads + 1}]]
+    if {$old ne "NULL" && [dict exists $leaves [$old getName]]} {
+      lassign [dict get $leaves [$old getName]] onet ox oy oloads
+      dict set leaves [$old getName] [list $onet $ox $oy [expr {$oloads - 1}]]
+    }
+  }
 }
 
 # Clock port behind a net, through buffers, inverters and gates.
@@ -190,6 +233,29 @@ proc gate_branches {} {
     dict set branches $branch $root
     incr index
   }
+
+  # The registers behind the ptp_time_ns inputs set the latency that the top balances to, so they get a branch of
+  # their own with a target of its own.
+  set port_net [$block findNet core_clk]
+  set root [odb::dbInst_create $block [$db findMaster $::clock_gate_root_buffer] port_register_root_buffer]
+  set branch [odb::dbNet_create $block port_register_clock]
+  $branch setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $branch
+  $root setLocation {*}[port_location core_clk]
+  $root setPlacementStatus PLACED
+  set count 0
+  foreach cell [get_fanout -from [get_ports {ptp_time_ns[*]}] -endpoints_only -only_cells] {
+    set pin [[$block findInst [get_full_name $cell]] findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $port_net} continue
+    $pin disconnect
+    $pin connect $branch
+    incr count
+  }
+  if {!$count} { error "gate_branches: no port register on core_clk" }
+  dict set branches $branch $root
+  dict set ::root_targets port_register_root_buffer $::port_register_target
+  puts "clock_gates: $count port registers on a branch of their own"
   return $branches
 }
 
@@ -261,6 +327,13 @@ proc trunk_nets {port branch_roots} {
 
 # JOINING THE BRANCHES
 set clock_pads 0
+set root_targets {}
+
+# A root's own target where it has one, else the clock's.
+proc root_target {root target} {
+  if {[dict exists $::root_targets [$root getName]]} { return [dict get $::root_targets [$root getName]] }
+  return $target
+}
 # Each clock gets a root buffer beside its port, and the trunk's root and every branch root hang on it. Where a
 # root would be early, pad buffers go between it and its branch, so that its own output stays early for the
 # macros that hang there. The target is the latest of them, and for core_clk at
@@ -330,23 +403,44 @@ proc join_branches {branches} {
     [$root findITerm Y] connect $root_net
     estimate_parasitics -placement
     set means [lmap other $roots { mean_arrival [root_sinks $other] }]
-    set target [tcl::mathfunc::max {*}$means]
+    set common {}
+    foreach other $roots mean $means {
+      if {![dict exists $::root_targets [$other getName]]} { lappend common $mean }
+    }
+    set target [tcl::mathfunc::max {*}$common]
     if {$port eq "core_clk"} { set target [expr {max($target, $::clock_base_target)}] }
     foreach other $roots mean $means {
       puts [format "clock_gates: %s root %s, %d sinks at %.1f ps" $port [$other getName] [llength [root_sinks $other]] $mean]
     }
-    foreach other $roots { pad_root $other $target }
+    foreach other $roots { pad_root $other [root_target $other $target] }
     dict set targets $port $target
   }
   return $targets
 }
 
-# Pads one root up to the target: whole buffers while the gap is over half a buffer's delay, then the first
-# pad's size for the rest.
+# Pads one root up to the target: whole buffers while the gap is over half a buffer's delay, or fewer where the
+# root has come out late, then the first pad's size for the rest.
 proc pad_root {root target} {
   set sinks [root_sinks $root]
   set mean [mean_arrival $sinks]
   set step 20.0
+  # a root that has come out late gives up pads first
+  while {$mean - $target > $step / 2 && [first_pad $root] ne ""} {
+    set pad [first_pad $root]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean_arrival $sinks]
+    set step [expr {max(5.0, $before - $mean)}]
+  }
   set count 0
   while {$target - $mean > $step / 2 && $count < $::clock_pad_most} {
     set output [lindex [root_pins $root] 1]
@@ -381,11 +475,20 @@ proc trim_pad {root target} {
     [mean_arrival $sinks] $target]
 }
 
-# Once other loads have come onto the tree, the first pad of each root is sized again.
+# Once other loads have come onto the tree, every root is balanced again: the target rises to the latest root
+# that has no pad left to give, each root takes whole pads while it is early by more than half a pad, and the
+# first pad of each is sized again. Returns the targets as they now stand.
 proc refine_branches {branches targets} {
   dict for {port roots} [clock_roots_joined $branches] {
-    foreach root $roots { trim_pad $root [dict get $targets $port] }
+    set target [dict get $targets $port]
+    foreach root $roots {
+      if {[dict exists $::root_targets [$root getName]]} continue
+      if {[first_pad $root] eq ""} { set target [expr {max($target, [mean_arrival [root_sinks $root]])}] }
+    }
+    foreach root $roots { pad_root $root [root_target $root $target] }
+    dict set targets $port $target
   }
+  return $targets
 }
 
 # Roots of each clock once joined: the loads of its root buffer, through their pads.

@@ -59,7 +59,7 @@ estimate_parasitics -placement
 # BRANCHES ON THE TRUNK
 set trunk_root [lindex [dict get [clock_roots $branches] core_clk] 0]
 set branch_targets [join_branches $branches]
-refine_branches $branches $branch_targets
+set branch_targets [refine_branches $branches $branch_targets]
 set table [open $::env(REPORT_DIR)/cts_clock_gates.tsv w]
 puts $table "gate\tmaster\tregisters\tclock_pin_ps\tregisters_ps"
 foreach gate [inferred_gates] {
@@ -77,6 +77,8 @@ proc tree_nets {root_net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+      # the branches of the inferred gates take no macro, whose load would slow them against the target
+      if {[string match gate_root_buffer_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
     }
@@ -237,10 +239,19 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # The macros' buffers load the trunk, so the branches take one more round, and the macros follow.
-refine_branches $branches $branch_targets
+set branch_targets [refine_branches $branches $branch_targets]
+# A macro that is still early takes pads ahead of its buffer, then its buffer's size again.
 foreach {name root} $macro_roots {
-  trim_buffer $name [dict get $macro_buffers $name] \
-    [expr {[mean_latency $base_pins] + [dict get $macro_offsets $name] - $macro_clock_bias}]
+  set buffer [dict get $macro_buffers $name]
+  set target [expr {[mean_latency $base_pins] + [dict get $macro_offsets $name] - $macro_clock_bias}]
+  trim_buffer $name $buffer $target
+  for {set count 0} {$count < 4 && [late_arrival "$name/clk"] < $target - $macro_pad_threshold} {incr count} {
+    incr ::clock_pads
+    insert_buffer -buffer_cell $macro_pad_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name clock_pad_buffer_$::clock_pads -net_name clock_pad_$::clock_pads
+    estimate_parasitics -placement
+    trim_buffer $name $buffer $target
+  }
 }
 
 # Drive buffers that no macro took go.

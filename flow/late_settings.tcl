@@ -30,10 +30,13 @@ set engine_gate_cell ICGx5_ASAP7_75t_L
 set clock_pad_buffer BUFx12_ASAP7_75t_L
 set clock_pad_most 8
 set clock_pad_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set clock_base_target 295.0
+set clock_base_target 285.0
+set port_register_target 295.0   ;# ps late at the tree stage: some 268 ps at sign-off, as the mean of early and late
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_drive_buffer BUFx12_ASAP7_75t_L
 set macro_clock_bias 12          ;# ps; the routed layout reads the macro pins this much later against the registers
+set macro_pad_buffer BUFx4_ASAP7_75t_L
+set macro_pad_threshold 8.0      ;# ps early at the tree stage before a macro takes a pad
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # REPAIR
