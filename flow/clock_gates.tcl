@@ -456,11 +456,22 @@ proc pad_root {root target} {
   trim_pad $root $target
 }
 
-# The size of the first pad behind a root, to land its sinks nearest the target.
+# The sizes of the last and then the first pad behind a root, to land its sinks nearest the target. The last
+# pad drives the branch, so its size moves the branch most.
 proc trim_pad {root target} {
   set sinks [root_sinks $root]
+  set pads {}
   set pad [first_pad $root]
-  if {$pad ne ""} {
+  while {$pad ne ""} {
+    lappend pads $pad
+    set next ""
+    foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_pad_buffer_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    set pad $next
+  }
+  foreach pad [lsort -unique [list [lindex $pads end] [lindex $pads 0]]] {
+    if {$pad eq ""} continue
     set best {}
     foreach size $::clock_pad_sizes {
       $pad swapMaster [[ord::get_db] findMaster $size]
@@ -471,7 +482,7 @@ proc trim_pad {root target} {
     $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     estimate_parasitics -placement
   }
-  puts [format "clock_gates: root %s, %d pads, sinks at %.1f ps, target %.1f" [$root getName] [pad_count $root] \
+  puts [format "clock_gates: root %s, %d pads, sinks at %.1f ps, target %.1f" [$root getName] [llength $pads] \
     [mean_arrival $sinks] $target]
 }
 

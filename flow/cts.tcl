@@ -257,7 +257,9 @@ foreach {name root} $macro_roots {
 # Drive buffers that no macro took go.
 dict for {name drive} $macro_drives {
   set feed [[$drive findITerm Y] getNet]
-  if {[lindex [dict get $taps $name] 0] eq $feed} continue
+  set loads 0
+  foreach iterm [$feed getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads} continue
   odb::dbInst_destroy $drive
   odb::dbNet_destroy $feed
 }
@@ -268,6 +270,8 @@ set table [open $::env(REPORT_DIR)/cts_macro_taps.tsv w]
 puts $table "macro\troot\ttap_net\ttap_ps\tbuffer\tclock_pin_ps\ttarget_ps"
 dict for {name tap} $taps {
   lassign $tap net at arrival
+  # the tap as it stands, since a pad that the branches gave up may have taken its net
+  set net [[[dict get $macro_buffers $name] findITerm A] getNet]
   puts $table [join [list [plain_name $name] [dict get $macro_roots $name] [$net getName] [format %.1f $arrival] \
     [[[dict get $macro_buffers $name] getMaster] getName] [format %.1f [late_arrival "$name/clk"]] \
     [format %.1f [expr {$base_mean + [dict get $macro_offsets $name] - $macro_clock_bias}]]] "\t"]

@@ -46,8 +46,8 @@ foreach trim $trims { puts "eco: clock of $trim" }
 
 # ECO ON THE ROUTED DESIGN
 # Setup at SS and hold at both corners on extracted wires; each round reroutes what it touched and extracts again.
-# A flow-only slew limit under the cells' 320 ps leaves room for the sign-off's extraction, which read a long
-# scan hop at 320.9 ps where the router's timer saw it within the limit.
+# A flow-only slew limit under the cells' 320 ps leaves room for the sign-off's extraction, which read long scan
+# hops at up to 330 ps where the router's timer saw them within 300 ps.
 set_max_transition $eco_max_slew [current_design]
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \

@@ -44,7 +44,7 @@ set scan_input_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10              ;# ps
 set hold_margin 8                ;# ps, over the 8 ps of uncertainty
 set shift_hold_margin 20         ;# ps, in the shift-mode ECO
-set eco_max_slew 300             ;# ps, data pins in the routed ECO
+set eco_max_slew 250             ;# ps, data pins in the routed ECO
 set hold_max_buffer_percent 8
 
 # ROUTING
