@@ -40,7 +40,7 @@ set macro_pad_threshold 8.0      ;# ps early at the tree stage before a macro ta
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # REPAIR
-set scan_input_buffer BUFx2_ASAP7_75t_R
+set scan_input_buffer BUFx6f_ASAP7_75t_R  ;# drives the long wire from the south edge to the first flop of a chain
 set setup_margin 10              ;# ps
 set hold_margin 8                ;# ps, over the 8 ps of uncertainty
 set shift_hold_margin 20         ;# ps, in the shift-mode ECO
