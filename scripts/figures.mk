@@ -8,7 +8,7 @@ FIGURE_NETLIST ?= $(SYNTH_DIR)/netlist.v
 RUN ?= $(notdir $(SIGNOFF_DIR))
 # A speed grade's tables go to a folder of its own.
 FIGURE_OUT := doc/generated$(if $(GRADE),/$(LEVEL))
-FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
+FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/layout/final.v $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
   $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST)
 
 .PHONY: figures
@@ -30,3 +30,5 @@ figures:
 	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
 	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out $(FIGURE_OUT)/worst_paths.rst
+	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	  --out $(FIGURE_DIR)/gating --rst $(FIGURE_OUT)/gating.rst --run $(RUN)

@@ -56,8 +56,14 @@ def is_port(pin):
     return "/" not in pin
 
 
+def is_gate_enable(pin):
+    return pin.endswith("/ENA")
+
+
 def clock_pin_latency(table, pin, port_clock=None):
     """Clock arrival at the register or macro of a pin, or the reference latency of a port's clock."""
+    if is_gate_enable(pin):
+        return "gate"
     if is_port(pin):
         if port_clock is None or port_clock not in table["reference"]:
             return "n/a"
@@ -85,6 +91,19 @@ def path_rows(table, kind, count):
         rows.append([short(start), short(end), f"{slack * 1000:.1f}",
                      clock_pin_latency(table, start, port_clock(table, start, kind)),
                      clock_pin_latency(table, end, port_clock(table, end, kind))])
+    return rows
+
+
+def gate_rows(table, kind, count):
+    """The worst clock-gating checks: a gate's enable against the clock at the gate, which the tree brings there
+    one gate delay and its local wire ahead of the gate's registers."""
+    rows = []
+    found = sorted(entry for entry in table["slack"][kind] if is_gate_enable(entry[1]))
+    if not found:
+        raise ReportError(f"no {kind} gating check in the report")
+    for slack, end, start in found[:count]:
+        rows.append([short(start), short(end), f"{slack * 1000:.1f}",
+                     clock_pin_latency(table, start, port_clock(table, start, kind))])
     return rows
 
 
@@ -141,6 +160,10 @@ def main():
             rst_table("Ten worst hold endpoints, func at FF", path_header, path_rows(func_ff, "min", 10)),
             rst_table("Five worst setup endpoints, shift at SS", path_header, path_rows(shift_ss, "max", 5)),
             rst_table("Five worst hold endpoints, shift at FF", path_header, path_rows(shift_ff, "min", 5)),
+            rst_table("Five worst clock-gating setup checks (gate enables), func at SS",
+                      ["start", "gate enable", "slack (ps)", "launch clock (ps)"], gate_rows(func_ss, "max", 5)),
+            rst_table("Five worst clock-gating hold checks (gate enables), func at FF",
+                      ["start", "gate enable", "slack (ps)", "launch clock (ps)"], gate_rows(func_ff, "min", 5)),
             rst_table("Worst path of each port group in func, setup at SS and hold at FF, against the external delay",
                       ["group", "setup path", "setup slack (ps)", "max delay (ps)",
                        "hold path", "hold slack (ps)", "min delay (ps)"], group_rows(func_ss, func_ff)),
