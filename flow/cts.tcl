@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 # The inferred gates of each clock net, and each engine, get a branch of their own (see flow/clock_gates.tcl).
 source flow/clock_gates.tcl
 set branches [gate_branches]
+global_connect
 puts "cts: [llength [inferred_gates]] inferred clock gates on [dict size $branches] branches"
 
 # TREES

@@ -25,6 +25,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # CLOCK GATES BY LOCATION
 source flow/clock_gates.tcl
 cluster_clock_gates
+global_connect
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
