@@ -418,6 +418,32 @@ The check was seen to fail on views written wrong on purpose:
 Not checked: the LEF and GDS views (the sign-off's layout checks cover the
 layout they come from), and the views in a real top with its own clock tree.
 
+Release 1.2
+-----------
+
+Release 1.2 gates the register clocks of both grades for power. For the top
+nothing changes at the boundary: ports, pin positions (both grades place their
+pins from release 1.0's abstract, ``make lef-check``), outline, macros and
+their placement, power grid, the 32 scan chains and the hand-off constraints
+of both modes are release 1.1's. What differs:
+
+- The mean ``core_clk`` latency at the port registers is held to release
+  1.0's 268.4 ps at SS by a branch of the tree of its own. The figures of the
+  closing run are in the tables above and in the speed grade's section below
+  (run 24).
+- Power on the workload falls, mostly in the standard cells; the macro part
+  falls by some 3 mW too, because the line buffers stop with their engines.
+  The figures, beside release 1.1's, are in run 24.
+- Inside the block, synthesis puts a clock gate in front of every register
+  bank with an enable of four bits or more, and each slice engine's clock
+  stops while the engine is idle (*avtp_vdec specification*, section Engine
+  clocks). In ``shift`` every gate's test enable is ``scan_en``, so every
+  chain shifts whatever the functional enables hold.
+- The views keep their names and scripts. The Liberty models time the block
+  with its gated clock tree, as the sign-off does.
+
+Releases 1.0 and 1.1 rebuild from commit f1d28bb, not from later commits.
+
 Speed grade avtp_vdec_1ghz
 --------------------------
 

@@ -470,6 +470,80 @@ the platform's layer map (``flow/gds.py``). The SRAM macros have no layout and
 stay black boxes, and the port shapes are copied from the pin datatype to the
 drawn metal.
 
+Clock gates
+-----------
+
+Release 1.2 gates the register clocks. Synthesis puts a kit gate
+(``ICGx1_ASAP7_75t_R``) in front of every register bank with an enable of at
+least four bits (``clock_gate_min_bits``), and the two engine gates of the
+``clock_gate`` wrapper also close while their engine is idle. The scan swap
+moves the test enable of every inferred gate onto ``scan_en``, which synthesis
+ties low, so that every gate passes the clock in ``shift``.
+
+The least bank width was chosen from the sign-off's power check on the
+workload at 850 MHz, with everything else equal (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - least bits
+     - gates from synthesis
+     - gates after cloning
+     - standard-cell power (mW)
+   * - 2
+     - 2,061
+     - 879
+     - 13.08
+   * - 4
+     - 2,044
+     - 868
+     - 13.13
+   * - 8
+     - 1,549
+     - 965
+     - 13.47
+   * - 32
+     - 294
+     - 604
+     - 15.22
+
+Synthesis splits a wide enable over several gates by drive and knows nothing
+of placement. After the timing-driven placement ``flow/clock_gates.tcl``
+gathers the registers of each enable (gates with the same clock and enable
+net), cuts them into clusters of at most 20 registers within 25 um, and gives
+each cluster a gate of its own at its centre, sized by its count (ICGx1 up to
+6 registers, ICGx5 above 20, in LVT). The gate of each cluster then drives its
+registers directly, with no buffer behind it.
+
+The tree builder balances gated against free branches by making the whole tree
+a level deeper (run 21), which cost about 40 ps on every sink. So the gates
+get a structure of their own:
+
+- Before the tree, the inferred gates of each clock net move onto a branch:
+  behind an engine gate a copy of that gate (same clock, enable and test
+  enable), elsewhere a root buffer. Each engine gate is a branch too. Every
+  branch root stands beside the clock port.
+- The tree builder builds the trunk (the free registers) and every branch on
+  its own (``clock_tree_synthesis -clk_nets``).
+- A root buffer beside the port feeds the trunk's root and every branch root.
+  The target is the latest of them, and at least ``clock_base_target`` for
+  ``core_clk``. Every earlier root gets pad buffers between itself and its
+  branch, whole ones while the gap is more than half a pad, and then the first
+  pad's size for the rest, so that each branch's registers land on the
+  target. The roots' own outputs stay early, which the macros need.
+- Once the macros have their buffers, the first pad of every root is sized
+  again.
+
+The root buffer's net is kept short on purpose. With the engine gates among
+their registers it ran over the core, and the router's timer read its wire at
+three times the sign-off's delay, so its hold repair at FF missed 282 ends
+(run 22).
+
+The gates' enables are timed by the sign-off's gating checks. The worst of
+them come from the VLC decoders' offset registers into the gates of the
+decoders' word registers, whose gate clock comes about 35 ps ahead of the
+registers'.
+
 Hold buffers
 ------------
 

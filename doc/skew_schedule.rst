@@ -129,6 +129,14 @@ How the flow builds it
 
 - The nine macro clock pins leave their nets before the tree is built, so
   that the tree builder does not give them a macro tree of their own.
+- From release 1.2 the gated registers are in the base group like the rest.
+  The inferred gates of each clock net and each engine gate are branches of
+  their own, which the tree builder builds apart from the trunk. A root buffer
+  beside the port feeds the trunk's root and every branch root, and pad
+  buffers behind every early root bring its registers onto one target, 295 ps
+  at SS on the placement estimate for ``core_clk`` (``clock_base_target``),
+  which the sign-off reads some 10 to 20 ps earlier (*Physical design*,
+  section Clock gates).
 - The four trees (``core_clk``, ``rx_clk``, ``ppi_clk``, ``apb_clk``) are
   built from their ports, ``core_clk`` from the middle of the south edge.
 - Each macro gets a buffer beside its clock pin. The stage tries the tree
