@@ -234,7 +234,7 @@ def schedule_lines(run, sinks, limits, groups):
 HOLD_COLUMNS = ["buffer", "cell", "area_um2", "start", "start_clock", "end", "end_clock", "end_kind", "slack_ps",
                 "source"]
 HOLD_CLASSES = ["macro inputs", "scan shift"] + [f"input ports to ``{clock}``" for clock in CLOCKS] + \
-    ["output ports", "crossings"] + [f"within ``{clock}``" for clock in CLOCKS]
+    ["output ports", "crossings"] + [f"within ``{clock}``" for clock in CLOCKS] + ["no functional path"]
 
 
 def hold_class(row):
@@ -247,6 +247,11 @@ def hold_class(row):
         return "output ports"
     if "/" not in row["start"]:
         return f"input ports to ``{row['end_clock']}``"
+    # A buffer between two buffers, with no clock at either, sits on a net that functional mode holds constant
+    # (the scan enable tree after repair); any other end without a clock is an error.
+    if row["start_clock"] == "-" and row["end_clock"] == "-" and \
+            row["start"].rsplit("/", 1)[-1] == "Y" and row["end"].rsplit("/", 1)[-1] == "A":
+        return "no functional path"
     if row["start_clock"] == "-" or row["end_clock"] == "-":
         fail(f"hold buffer {row['buffer']}: no clock at {row['start']} or {row['end']}")
     if row["start_clock"] != row["end_clock"]:
