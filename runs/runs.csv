@@ -15,3 +15,7 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 17_grade_frozen_rtl,signoff slack,43.3,0.0,10.1,13 tracks on 13 edges,0,13895,speed grade avtp_vdec_1ghz: frozen RTL at 1.000 ns; no endpoint under +10 ps after the tree; release 1.0's 130 endpoints under 186.5 ps keep +63.8 ps or more; own pin placement failed the abstract check (269 differences)
 18_grade_signoff,signoff,48.7,0.0,9.7,13 tracks on 13 edges,0,13879,speed grade with release 1.0's pins (commit 790564a); whole sign-off PASS without the release bars: 29 passed; project checks and abstract check pass; mutants 28 of 30 and 19 of 20
 19_release_1_1,signoff,48.7,0.0,9.7,13 tracks on 13 edges,0,13879,release 1.1: commit f1d28bb from a clean checkout; release 1.0 rebuilt byte for byte and SIGNOFF PASS with the release bars (30 passed); speed grade avtp_vdec_1ghz SIGNOFF PASS with the release bars (30 passed); project checks pass for both; grade figures in this row
+21_first_gated_run,cts,not timed,not timed,not timed,not routed,not routed,13039,release 1.2 first gated run: 781 inferred gates (16 bits) with the stock tree; base group 315.4 to 343.3 ps at the tree stage against release 1.1's 284.4 to 303.0
+22_gate_branches,signoff slack,69.7,0.0,-4.2,12 tracks on 12 edges,0,13252,gate branches joined at a root buffer beside the port with pads; sign-off base group 271.3 to 338.6 ps (skew 67.3); hold in shift -4.2 ps at FF on four scan inputs
+23_gate_bank_width,signoff power,127.7,0.0,20.1,not recorded,0,13459,least bank width from the power check at 850 MHz: 13.08/13.13/13.47/13.30/15.22 mW of standard-cell power for 2/4/8/16/32 bits; 4 bits taken (flow slack and area of the 4-bit run)
+24_release_1_2,signoff,152.4,0.0,19.2,8 tracks on 8 edges,0,13212,release 1.2 at 850 MHz: see runs/24; standard-cell power 13.12 mW (release 1.1: 26.11); 1 GHz grade figure checks only: setup +86.3 ps hold +18.4 ps power 15.03 mW
