@@ -22,6 +22,9 @@ What was run:
   and was **not run** on the release commit; the grade's layout before the
   last two flow changes (commit cc18e6e) passed slack, electrical and the
   clock schedule.
+- CI (``.ci/run``) on commit c031282, in a fresh clone with an empty HOME,
+  passed in 15 minutes 19 seconds, while this run's sign-off shared the
+  machine.
 - The figures of both grades were written into ``runs/signoff.csv`` by those
   ``--record`` runs (a run of the release bars refuses ``--record``).
 
