@@ -17,11 +17,14 @@ What was run:
 - 1 GHz (``avtp_vdec_1ghz``): the figure checks of the sign-off with
   ``--record`` (bench, size, placement, routing, power, slack, constrained,
   exceptions: 8 passed) on the layout of commit 80cd166, whose inputs equal
-  the release commit's, and the project's clock schedule and cell checks on
-  it. Its whole sign-off with the release bars did not fit into this session
-  and was **not run** on the release commit; the grade's layout before the
-  last two flow changes (commit cc18e6e) passed slack, electrical and the
-  clock schedule.
+  the release commit's; then, after the first landing, from a second clean
+  clone of c031282, ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--release``:
+  ``SIGNOFF PASS avtp_vdec_1ghz: 30 passed`` (record 16 of 16, mutants 93.3%
+  and 95% in control logic, IR drop 0.84%), and the project's checks ended
+  with exit 0 (clock schedule, cells, scan shift, four-state check, mutant
+  proofs, gating figures with 62.160% of register clock edges removed,
+  shift clocking, abstract equal to release 1.0's, both engine-gate proofs).
+  Its final DEF (SHA-256 a77b1241...) equals the recorded layout's.
 - CI (``.ci/run``) on commit c031282, in a fresh clone with an empty HOME,
   passed in 15 minutes 19 seconds, while this run's sign-off shared the
   machine.
@@ -162,10 +165,6 @@ In run 24: the project checks ended with exit 0. Lines of the log::
 Open and not run
 ----------------
 
-- The 1 GHz grade's whole sign-off with the release bars, its project checks
-  (scan shift, four-state check, mutant proofs, engine-gate proofs, abstract
-  check) and its coverage and mutant checks were not run on the release
-  commit.
 - ``make views`` built both grades' views on the layouts of commit 6451eb4;
   ``make view-check`` passed 10 of 12 tables at 850 MHz and 8 of 12 at 1 GHz.
   Every miss is ``ptp_time_ns``: the hand-off SDC's input figure differs from
