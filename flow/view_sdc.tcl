@@ -13,21 +13,46 @@ foreach lib [concat [corner_libs $vt_corner] [slvt_libs $vt_corner] $macro_libs]
 read_db $stage_dir/final.odb
 read_spef $out/${design}_$corner.spef
 set ::clock_tree_built 1
+
+# THE CONSTRAINTS' OWN REFERENCE REGISTERS
+# The project's constraints pick a clock's reference register each time they call at_mean_arrival, and a call
+# ahead of their derates can name another register than a later one, within a fraction of a ps of the mean but a
+# few ps apart in late and early arrival (the shift constraints call it for core_clk before and after them). So
+# every call's choice is recorded in order as the constraints are read: a trace on each source puts a trace on
+# at_mean_arrival once the sign-off's procedures define it. The recorder below numbers the same calls in the same
+# order, and each written delay counts from its own call's register.
+set sdc_references {}
+proc record_reference {command code result op} {
+  if {$code != 0} return
+  set clock_at [lsearch -exact $result -clock]
+  set pin_at [lsearch -exact $result -reference_pin]
+  if {$clock_at < 0 || $pin_at < 0} { error "view_sdc: '$command' gave no reference register: $result" }
+  set clock [get_name [lindex [get_clocks [lindex $result $clock_at+1]] 0]]
+  lappend ::sdc_references [list $clock [lindex $result $pin_at+1]]
+}
+proc watch_references {args} {
+  if {[info commands ::at_mean_arrival] eq ""} return
+  foreach entry [trace info execution ::at_mean_arrival] {
+    if {[lindex $entry 1] eq "record_reference"} return
+  }
+  trace add execution ::at_mean_arrival leave record_reference
+}
+trace add execution source leave watch_references
 read_sdc $project_sdc
+trace remove execution source leave watch_references
 set_propagated_clock [all_clocks]
+if {![llength $sdc_references]} { error "view_sdc: the constraints made no call of at_mean_arrival that was recorded" }
 
 # REFERENCE REGISTERS
-# The register that the project's constraints pick for each clock, with its rising-edge clock arrival. An input's
+# For each call, the register that it picked with its rising-edge clock arrival under every constraint. An input's
 # -max delay is seeded from the late arrival and its -min from the early one; an output's required time for setup
 # takes the early arrival and for hold the late one.
 set reference {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set words [at_mean_arrival $name]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} { error "view_sdc: $name has no reference register; the clock tree is not built" }
-  set pin [lindex $words $at+1]
-  dict set reference $name [dict create \
+set call 0
+foreach entry $sdc_references {
+  lassign $entry name pin
+  dict set reference [incr call] [dict create \
+    clock $name \
     pin [get_full_name $pin] \
     late [get_property $pin arrival_max_rise] \
     early [get_property $pin arrival_min_rise] \
@@ -36,8 +61,8 @@ foreach clock [all_clocks] {
 
 file mkdir $out/check
 set table [open $out/check/${mode}_${corner}_reference.tsv w]
-dict for {name arrival} $reference {
-  puts $table [join [list $name [dict get $arrival pin] [dict get $arrival late] [dict get $arrival early] [dict get $arrival mean]] "\t"]
+dict for {call arrival} $reference {
+  puts $table [join [list [dict get $arrival clock] [dict get $arrival pin] [dict get $arrival late] [dict get $arrival early] [dict get $arrival mean]] "\t"]
 }
 close $table
 
@@ -79,8 +104,10 @@ $recorder eval {
     proc $command {args} [format {return "\[%s[join [lmap word $args { string cat " " [word_text $word] }] ""]\]"} $command]
   }
 
-  # The reference register becomes a marker that the generator replaces by that register's arrival.
-  proc at_mean_arrival {clock} { return [list -clock $clock -reference_pin "<$clock>"] }
+  # The reference register becomes a marker, numbered in call order, that the generator replaces by the arrival
+  # of the register that the same call picked in the timer.
+  set calls 0
+  proc at_mean_arrival {clock} { return [list -clock $clock -reference_pin "<[incr ::calls]>"] }
 
   # Only the project's own constraint files are followed; at_mean_arrival is one of the sign-off's SDC procedures.
   rename source real_source
@@ -96,6 +123,10 @@ $recorder eval {
 }
 $recorder eval [list real_source [file normalize $project_sdc]]
 set records [$recorder eval { set records }]
+set recorded_calls [$recorder eval { set calls }]
+if {$recorded_calls != [dict size $reference]} {
+  error "view_sdc: the constraints called at_mean_arrival [dict size $reference] times in the timer and $recorded_calls times in the recorder"
+}
 set skipped [$recorder eval { set skipped }]
 interp delete $recorder
 
@@ -128,12 +159,24 @@ proc comments_before {file line} {
 # DELAY WITH THE REFERENCE AS A NUMBER
 proc number {value} { string trimright [string trimright [format %.2f $value] 0] . }
 
+# The recorded call behind a marker, checked against the clock that the command names.
+proc call_reference {words reference} {
+  set at [lsearch -exact $words -reference_pin]
+  if {![regexp {^<([0-9]+)>$} [lindex $words $at+1] -> call]} { error "view_sdc: no call marker in $words" }
+  if {![dict exists $reference $call]} { error "view_sdc: call $call of at_mean_arrival was not recorded in the timer" }
+  set arrival [dict get $reference $call]
+  set clock_at [lsearch -exact $words -clock]
+  if {$clock_at < 0 || [lindex $words $clock_at+1] ne [dict get $arrival clock]} {
+    error "view_sdc: call $call picked a register of [dict get $arrival clock] for $words"
+  }
+  return $arrival
+}
+
 proc delay_lines {command words reference} {
   set at [lsearch -exact $words -reference_pin]
   if {$at < 0} { return [list [list $command $words]] }
-  regexp {^<(.*)>$} [lindex $words $at+1] -> clock
+  set arrival [call_reference $words $reference]
   set words [lreplace $words $at $at+1]
-  set arrival [dict get $reference $clock]
   set sides {}
   foreach side {max min} {
     set flag [lsearch -exact $words -$side]
@@ -159,8 +202,8 @@ proc delay_lines {command words reference} {
   return $lines
 }
 
-proc reference_comment {clock reference corner} {
-  set arrival [dict get $reference $clock]
+proc reference_comment {arrival corner} {
+  set clock [dict get $arrival clock]
   return [list \
     "# Reference register for $clock at [string toupper $corner]: [dict get $arrival pin]," \
     "# [number [dict get $arrival late]] ps late and [number [dict get $arrival early]] ps early\
@@ -174,7 +217,7 @@ puts $handle "# Generated by flow/view_sdc.tcl from $project_sdc and the files i
 puts $handle "# the [string toupper $corner] parasitics; rebuilt by make views. Times in ps and capacitance in fF, the cell libraries' units."
 puts $handle "set sdc_version 2.1"
 set propagated 0
-set last_clock ""
+set last_call ""
 foreach entry $records {
   lassign $entry file line command words
   if {!$propagated && $command ni {source create_clock create_generated_clock set_clock_uncertainty}} {
@@ -185,15 +228,15 @@ foreach entry $records {
   set text [comments_before $file $line]
   if {[llength $text]} {
     puts $handle [join $text "\n"]
-    set last_clock ""
+    set last_call ""
   }
   if {$command eq "source"} continue
-  set clock_at [lsearch -exact $words -reference_pin]
-  if {$clock_at >= 0} {
-    regexp {^<(.*)>$} [lindex $words $clock_at+1] -> clock
-    if {$clock ne $last_clock} {
-      puts $handle [join [reference_comment $clock $reference $corner] "\n"]
-      set last_clock $clock
+  set marker_at [lsearch -exact $words -reference_pin]
+  if {$marker_at >= 0} {
+    set marker [lindex $words $marker_at+1]
+    if {$marker ne $last_call} {
+      puts $handle [join [reference_comment [call_reference $words $reference] $corner] "\n"]
+      set last_call $marker
     }
   }
   foreach line_entry [delay_lines $command $words $reference] {
