@@ -251,7 +251,10 @@ closes while its engine is idle. The cases below concern that revision.
      - ``make engine-gate`` in the project checks of ``make signoff``
        (``engine-gate-proof`` and ``engine-gate-equivalence``; both refuted
        a request without ``line_valid``), the slice engine unit test with
-       assertions on, and the four-state check (``make xcheck``)
+       assertions on, the four-state check (``make xcheck``), and the
+       twelve runs of the locked testbench in the sign-off, whose build
+       compiles the lemma's assertion with a stop on failure (read in the
+       generated C++ of run 24's bench)
    * - P2
      - A mutant that holds an engine gate's enable at 1 behaves as the
        frozen RTL, which P1 proves has the same outputs, so no run of the

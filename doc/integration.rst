@@ -33,7 +33,7 @@ Clocks and balancing
      - asynchronous
 
 The top balances the MAC, the CSI-2 controller and this block to one
-``core_clk`` latency. The figure we hand over is the mean ``core_clk`` latency
+``core_clk`` latency. The figure handed over is the mean ``core_clk`` latency
 at the port registers, at SS and FF.
 
 The port registers of a clock are those that capture one of its data inputs or
@@ -232,14 +232,28 @@ the file needs neither this repository nor the sign-off's SDC procedures. It add
 ``set_propagated_clock [all_clocks]``, since the block is routed.
 
 The project's constraints count each port delay from the reference register
-of its clock. The hand-off SDC writes the delay against the clock at its port,
-with that register's arrival at the corner added as a number, and names the
-register and its arrival above each group. An input's maximum delay adds the
-late arrival and its minimum delay the early one. An output's maximum delay
-subtracts the early arrival and its minimum delay the late one, so the
-minimum output delays are negative. The arrivals are the same in both modes.
+that ``at_mean_arrival`` picks for its clock, the register nearest the mean
+clock arrival, at the moment that the constraints call it. The hand-off SDC
+writes the delay against the clock at its port, with that register's arrival
+at the corner added as a number, and names the register and its arrival above
+each group. An input's maximum delay adds the late arrival and its minimum
+delay the early one. An output's maximum delay subtracts the early arrival and
+its minimum delay the late one, so the minimum output delays are negative.
 
-.. list-table::
+The generator records the register of every call, in order, as the
+constraints are read, and each written delay counts from its own call's
+register. Registers within a fraction of a ps of the mean differ by a few ps
+in their late and early arrivals, and a call ahead of the derates (the port
+budgets) can pick another one than a call after them (the scan ports in shift
+mode, or a call made once all constraints are read). Until run 25 the
+generator asked ``at_mean_arrival`` once more after reading the constraints,
+and for ``core_clk`` it then named another register than the port budgets
+had: the ``ptp_time_ns`` figures of the hand-off SDC were 2.19 ps off the flat
+timing at 850 MHz and 1.16 ps at 1 GHz (run 24). The port budgets count from
+the same registers in both modes; in shift mode the scan ports count from a
+second call for each chain's clock.
+
+.. list-table:: Reference registers of the port budgets, release 1.2 at 850 MHz (run 25)
    :header-rows: 1
 
    * - clock
@@ -247,21 +261,26 @@ minimum output delays are negative. The arrivals are the same in both modes.
      - SS late / early / mean (ps)
      - FF late / early / mean (ps)
    * - core_clk
-     - ``u_rx_fifo.rd_data[81]`` (SS), ``u_substream_demux.g_lane[0].u_lane.ring[411]`` (FF)
-     - 289.14 / 246.70 / 267.92
-     - 178.33 / 153.74 / 166.03
+     - ``u_reasm_ctrl.write_data[55]`` (SS), ``u_substream_demux.g_lane[0].u_lane.ring[56]`` (FF)
+     - 295.34 / 252.96 / 274.21
+     - 182.93 / 155.91 / 169.41
    * - rx_clk
-     - ``u_avtp_rx.hold_data[36]`` (SS), ``u_rx_fifo.storage[4][54]`` (FF)
-     - 165.57 / 139.96 / 152.77
-     - 94.39 / 80.55 / 87.47
+     - ``u_avtp_rx.shadow_id[255]`` (SS), ``u_rx_fifo.storage[2][21]`` (FF)
+     - 171.92 / 145.02 / 158.47
+     - 105.38 / 89.99 / 97.69
    * - ppi_clk
-     - ``u_csi2_tx.queue_mask[6]`` (SS), ``u_csi2_tx.ppi_tx_data_hs[22]`` (FF)
-     - 154.24 / 129.09 / 141.66
-     - 98.91 / 83.59 / 91.25
+     - ``u_csi2_tx.word[31]`` (SS), ``u_ppi_status.u_ack_sync.sync_stage2`` (FF)
+     - 168.52 / 142.80 / 156.14
+     - 106.13 / 90.98 / 98.57
    * - apb_clk
-     - ``u_core_status.dst_level[52]`` (SS), ``u_core_status.dst_level[38]`` (FF)
-     - 187.20 / 159.73 / 173.47
-     - 120.01 / 103.07 / 111.53
+     - ``u_apb_regs.reg_stream_id[193]`` (SS), ``u_apb_regs.reg_stream_id[200]`` (FF)
+     - 174.62 / 147.88 / 161.29
+     - 108.84 / 93.16 / 101.02
+
+In shift mode at SS the scan ports of the ``core_clk`` chains count from
+``u_reasm_buffer.bank_q[351]`` (297.53 / 250.90 ps late / early) and those
+of the ``rx_clk`` chains from ``u_rx_fifo.storage[1][70]`` (172.00 /
+144.95 ps); each hand-off SDC names its registers above their groups.
 
 The mean is taken over all rising-edge registers of the clock, as the
 constraints define it, and is not the latency handed to the top (see Clocks
@@ -270,9 +289,10 @@ and balancing).
 A number has no clock path in common with the launching register, so the
 hand-off SDC gives output paths none of the common-path credit that the
 project's constraints earn against the reference register. Output slack in
-the hand-off SDC is therefore tighter than the signed-off figure, by 6.5 to
-15.9 ps at SS and 6.5 to 9.0 ps at FF. Input paths earn no such credit, and
-time equal.
+the hand-off SDC is therefore tighter than the signed-off figure: by 8.3 to
+15.8 ps at SS and 4.1 to 15.4 ps at FF in release 1.2 at 850 MHz (run 25),
+and by 6.5 to 15.9 ps and 6.5 to 9.0 ps in release 1.0 (run 16). Input paths
+earn no such credit, and time equal.
 
 What the Liberty models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,8 +339,10 @@ constraints on the same layout: the worst setup and hold slack from each
 input group, and the worst setup and hold slack and the latest and earliest
 clock-to-output at each output group. Every figure must agree within
 0.5 ps, except output slack, which may be tighter by up to the widest spread
-between a reference register's late and early arrival (42.4 ps at SS,
-25.1 ps at FF), the most that the common-path credit can be.
+between a reference register's late and early arrival, the most that the
+common-path credit can be: 42.4 ps at SS and 25.1 ps at FF in release 1.0
+(run 16); 42.88 and 27.52 ps at 850 MHz and 46.01 and 26.03 ps at 1 GHz in
+release 1.2 (run 25).
 
 The Liberty check puts the block's Liberty into a top as its one instance,
 with the same ports and the same hand-off SDC, and compares the worst setup
@@ -339,7 +361,19 @@ tables are collected in ``check/view_check.txt`` in the views folder.
 Result
 ~~~~~~
 
-The figures below come from ``make views`` in a fresh clone of commit
+Release 1.2 (run 25): in a fresh clone of commit b3032c8, after each grade's
+whole sign-off with the release bars, ``make views`` and ``make GRADE=1ghz
+views`` passed all twelve checks at each grade. The hand-off SDCs timed every
+input figure and every clock-to-output within 0.01 ps of the project's
+constraints at both grades, with output slack tighter by the common-path
+credit (up to 15.77 ps at 850 MHz and 24.87 ps at 1 GHz, SS). The largest
+difference of a Liberty model from flat timing was -2.94 ps at 850 MHz
+(``scan_in`` setup, shift, TT) and +0.89 ps at 1 GHz (``apb_out`` latest
+clock-to-output, FF). The views of run 24, built by the earlier generator,
+missed the ``ptp_time_ns`` rows of the SDC checks at SS, and at FF at 1 GHz,
+by up to 2.19 ps (see Hand-off SDC above).
+
+The figures below are release 1.0's. They come from ``make views`` in a fresh clone of commit
 4610ba3, the commit of run 16, whose rebuilt layout equals that of runs 10
 to 16. They are the same, figure for figure, as in the first run of the
 check with the view scripts of commit ba5a686. All twelve checks passed (both modes at SS, TT and FF, each SDC and each
@@ -440,7 +474,10 @@ of both modes are release 1.1's. What differs:
   clocks). In ``shift`` every gate's test enable is ``scan_en``, so every
   chain shifts whatever the functional enables hold.
 - The views keep their names and scripts. The Liberty models time the block
-  with its gated clock tree, as the sign-off does.
+  with its gated clock tree, as the sign-off does. Release 1.2's hand-off
+  SDCs come from commit b3032c8, whose generator counts each budget from the
+  register that the constraints picked for it (run 25); the layouts are
+  those of commit c031282, byte for byte.
 
 Releases 1.0 and 1.1 rebuild from commit f1d28bb, not from later commits.
 
@@ -465,7 +502,7 @@ the frozen RTL. What differs for the top:
 The top balances its clock to the mean ``core_clk`` latency at the port
 registers, as for release 1.0. The grade's figure is within 1 ps of the
 release's at SS, so one balance serves either grade. At FF it is 8.4 ps
-earlier, well inside the 15 ps that we aimed for at SS.
+earlier, well inside the 15 ps that the target allows at SS.
 
 .. include:: generated/avtp_vdec_1ghz/latency.rst
 
@@ -477,7 +514,10 @@ release 1.0's, from the grade's functional SDC and the shared shift SDC, and
 all twelve checks passed with the same tables as on the build of run 18. The hand-off SDCs timed every input figure and every
 clock-to-output within 0.47 ps of the project's constraints, and output slack
 tighter by the common-path credit (15.45 ps at most). The largest difference of a Liberty
-model from flat timing was +2.26 ps (``ptp_time_ns`` hold, TT).
+model from flat timing was +2.26 ps (``ptp_time_ns`` hold, TT). For release
+1.2 the grade's views were built in the checkout of run 25 (commit b3032c8)
+in 9 minutes at 8 threads, and all twelve checks passed (figures in Result
+above).
 
 Liberty check of the grade, functional mode, SS (run 19):
 

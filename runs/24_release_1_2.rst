@@ -170,5 +170,7 @@ Open and not run
   Every miss is ``ptp_time_ns``: the hand-off SDC's input figure differs from
   flat timing by up to 2.19 ps (tolerance 0.5 ps). The ``ptp_time_ns``
   registers now hang on a branch of their own, apart from the reference
-  register that the SDC counts from, which we take to change the common-path
-  credit of the flat analysis; this was not confirmed.
+  register that the SDC counts from, which was taken to change the common-path
+  credit of the flat analysis; this was not confirmed. (Run 25 found the
+  cause elsewhere: the generator took another reference register than the
+  constraints had; the flat path has no common-path credit.)
