@@ -154,6 +154,7 @@ views: $(GDS) $(VIEW_PARASITICS)/SS.spef
 	  done; \
 	done
 	$(MAKE) --no-print-directory view-check
+	$(MAKE) --no-print-directory view-rehearsal
 	@ls $(VIEW_DIR)
 
 # Each SDC read alone on the hand-off netlist and parasitics, against the project's constraints, and each
@@ -180,6 +181,31 @@ view-check:
 	if [ "$$passed" != "$(VIEW_TABLES)" ]; then echo "view-check: $$passed of $(VIEW_TABLES) tables passed"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "view-check: FAIL"; exit 1; fi; \
 	echo "view-check: PASS"
+
+# REHEARSAL IN A TOP
+# The block in a top whose own flip-flops launch and capture every timed port, clocked at the latency handed over in
+# the level's generated latency table, timed flat and through the Liberty model at SS and FF; every slack must be at
+# least 0. REHEARSAL_OFFSET=PS moves the top's clock by that much, to see it fail. Tables: check/view_rehearsal.txt.
+REHEARSAL_CORNERS := ss ff
+REHEARSAL_OFFSET ?= 0
+REHEARSAL_LATENCY := doc/generated$(if $(GRADE),/$(LEVEL))/latency.rst
+.PHONY: view-rehearsal
+view-rehearsal:
+	@rm -f $(VIEW_DIR)/check/rehearsal_*.tsv $(VIEW_DIR)/check/view_rehearsal.txt
+	@mkdir -p $(LOG_DIR)
+	@status=0; \
+	for corner in $(REHEARSAL_CORNERS); do \
+	  for kind in flat model; do \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_KIND=$$kind REHEARSAL_LATENCY=$(REHEARSAL_LATENCY) \
+	      REHEARSAL_OFFSET=$(REHEARSAL_OFFSET) $(LAYOUT) flow/view_rehearsal.tcl \
+	      > $(LOG_DIR)/view_rehearsal_$${corner}_$$kind.log 2>&1 || status=1; \
+	    grep -h "^view_rehearsal:" $(LOG_DIR)/view_rehearsal_$${corner}_$$kind.log || { tail -5 $(LOG_DIR)/view_rehearsal_$${corner}_$$kind.log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/rehearsal_table.py $(VIEW_DIR)/check $(REHEARSAL_CORNERS) > $(VIEW_DIR)/check/view_rehearsal.txt || status=1; \
+	grep -h -e "^view_rehearsal: the model" -e "^view_rehearsal: FAIL" -e "^view_rehearsal: PASS" $(VIEW_DIR)/check/view_rehearsal.txt; \
+	if [ $$status -ne 0 ]; then echo "view-rehearsal: FAIL"; exit 1; fi; \
+	echo "view-rehearsal: PASS"
 
 # FAILING SET
 # Setup endpoints of a stage's database under a slack bound at SS, with the stage's own parasitics.
