@@ -450,7 +450,93 @@ The check was seen to fail on views written wrong on purpose:
   reported missing.
 
 Not checked: the LEF and GDS views (the sign-off's layout checks cover the
-layout they come from), and the views in a real top with its own clock tree.
+layout they come from), and the views in the chip's own top with its clock
+tree and wiring (the rehearsal below stands in a top of flip-flops).
+
+Rehearsal in a top
+~~~~~~~~~~~~~~~~~~
+
+``make view-rehearsal``, the last step of ``make views``, puts the block into
+a top of its own whose kit flip-flops (``DFFHQNx1_ASAP7_75t_R``) launch every
+timed input and capture every timed output of the block, on the port's
+clock. The top's clock reaches those flip-flops at the latency handed over in
+the generated latency table (the mean latency at the port registers of each
+clock, at SS and FF) and the block's clock ports with no delay, as a top
+balanced to that figure would. The top takes the clocks, uncertainty, case
+analysis and derates of the block's hand-off SDC, with the four clocks
+asynchronous. It is timed with the block flat (the hand-off netlist, with its
+SPEF read under the instance) and through the Liberty model. Every worst
+setup and hold slack through each port group must be at least 0 ps, flat and
+through the model; the model's difference from flat is printed, not bounded.
+It was seen to fail with the top's clock 400 ps late (``make view-rehearsal
+REHEARSAL_OFFSET=400``: output hold, ``FAIL FF apb_out hold: flat slack
+-378.08 ps``) and on a missing latency table.
+
+In run 26 every figure passed at both grades. The worst hold slacks, flat, at
+FF give the window in which the top's flip-flops may be clocked around the
+handed-over latency with flip-flops at the pins and no wiring of the top:
+
+.. list-table:: Worst hold slack in the rehearsal, flat, FF (ps; run 26)
+   :header-rows: 1
+
+   * - clock
+     - inputs (the top's clock may be this much earlier)
+     - outputs (this much later)
+   * - ``core_clk``
+     - 84.41 (850 MHz), 75.28 (1 GHz), ``ptp_time_ns``
+     - no timed output
+   * - ``rx_clk``
+     - 67.65, 66.25, ``rx_axis_*``
+     - no timed output
+   * - ``ppi_clk``
+     - 69.75, 67.55, ``ppi_tx_ready_hs``
+     - 32.45, 35.03, ``ppi_tx_*``
+   * - ``apb_clk``
+     - 69.90, 72.19, APB inputs
+     - 21.92, 27.86, APB outputs
+
+The Liberty model cannot know which of its inputs switch together, and the
+router's timer, timing flat, adds a delay for inputs of one gate that switch
+on the same edge. Launched by the top's flip-flops, the four
+``ppi_tx_ready_hs`` bits meet in one OR gate of the block whose rise is then
+12.7 ps faster, and the APB inputs meet in AND and OR gates that are slower.
+So the model reads hold at ``ppi_tx_ready_hs`` up to 13.1 ps (850 MHz) and
+18.9 ps (1 GHz) better than flat at SS, and 7.0 and 9.4 ps at FF, and APB
+input setup up to 94 ps better. A top that times the block through its model
+keeps at least 20 ps of hold margin at ``ppi_tx_ready_hs``, or times that
+input flat; the APB setup slack is above 8.5 ns either way. Every other hold
+figure of the model is within 5.6 ps of flat.
+
+.. list-table:: Rehearsal at 850 MHz, SS (ps; run 26)
+   :header-rows: 1
+
+   * - group
+     - setup flat / model
+     - hold flat / model
+   * - ``rx_axis``
+     - 6082.64 / 6082.39
+     - 162.85 / 162.49
+   * - ``ptp_time_ns``
+     - 807.71 / 806.85
+     - 203.83 / 204.14
+   * - ``ppi_ready``
+     - 2017.20 / 2026.15
+     - 161.97 / 175.07
+   * - ``apb_in``
+     - 8602.63 / 8696.61
+     - 168.55 / 166.68
+   * - ``ppi_out``
+     - 2387.29 / 2386.41
+     - 82.65 / 83.03
+   * - ``apb_out``
+     - 9668.81 / 9662.33
+     - 63.29 / 64.95
+   * - ``irq``
+     - 9752.55 / 9746.38
+     - 103.46 / 108.36
+
+The full tables of both grades are in run 26's record and, after ``make
+views``, in ``check/view_rehearsal.txt`` of the views folder.
 
 Release 1.2
 -----------

@@ -20,3 +20,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 23_gate_bank_width,signoff power,127.7,0.0,20.1,not recorded,0,13459,least bank width from the power check at 850 MHz: 13.08/13.13/13.47/13.30/15.22 mW of standard-cell power for 2/4/8/16/32 bits; 4 bits taken (flow slack and area of the 4-bit run)
 24_release_1_2,signoff,152.4,0.0,19.2,8 tracks on 8 edges,0,13212,release 1.2 at 850 MHz: see runs/24; standard-cell power 13.12 mW (release 1.1: 26.11); 1 GHz grade figure checks only: setup +86.3 ps hold +18.4 ps power 15.03 mW
 25_release_1_2_views,signoff,152.4,0.0,19.2,8 tracks on 8 edges,0,13212,release 1.2 rebuilt from commit b3032c8 (hand-off SDC generator corrected); final DEFs of both grades equal run 24's; SIGNOFF PASS at both grades; view checks 12 of 12 at both grades (run 24: 10 and 8)
+26_view_rehearsal,views,152.4,0.0,19.2,8 tracks on 8 edges,0,13212,release 1.2 views (run 25) in a top of 277 flip-flops at the handed-over latency: every slack positive flat and through the model at both grades; the model reads ppi_tx_ready_hs hold up to 18.9 ps better than flat (inputs that switch together)
