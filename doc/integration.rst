@@ -318,7 +318,7 @@ arc. They keep the port arcs only, and leave out the following:
   reads 244 ps better than flat at SS (142 ps at FF), and the bound on
   ``scan_out`` 291 ps worse (181 ps). The top must not judge these bounds
   from the model, and the block's flat sign-off covers them. The writer also
-  drops exceptions with ``-to`` (``LPN-0006``), which here are the crossing
+  drops exceptions with ``-to`` (its message is in ``tools/README.rst``), which here are the crossing
   bounds inside the block and the ``scan_out`` bounds.
 - Corner data of the SRAM macros, whose typical view serves every corner
   with the 10% derate.

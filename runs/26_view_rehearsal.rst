@@ -60,8 +60,8 @@ Why the model reads better at two groups
 ----------------------------------------
 
 The router's timer, timing flat, adds a delay for inputs of one gate that
-switch on the same edge; its ``report_dcalc`` prints it as "Inputs that switch
-together". With the top's flip-flops launching every bit on one clock edge:
+switch on the same edge, and prints it in its delay report (its words are in
+``tools/README.rst``). With the top's flip-flops launching every bit on one clock edge:
 
 - the four ``ppi_tx_ready_hs`` bits meet in ``_069928_`` (an ``OR5x1``),
   whose rise from each of them is 12.7 to 12.8 ps faster (-12.68 ps on the
@@ -73,9 +73,9 @@ together". With the top's flip-flops launching every bit on one clock edge:
 
 The same block timed alone, with input delays on its ports, shows no such
 term, which is why the Liberty check of the views (a trivial top with input
-delays) and this rehearsal through the model agree with flat timing there.
-The Liberty model can't hold it: the timer warns ``STA-3792 a model cannot
-know that these pins switch as one``. The integration notes give the margin
+delays) found the model within 5 ps of flat timing.
+The Liberty model can't hold it, as the timer itself warns when it reads
+the model in the top. The integration notes give the margin
 to keep (20 ps of hold at ``ppi_tx_ready_hs`` through the model).
 
 What else was tried
