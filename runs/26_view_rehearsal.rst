@@ -93,8 +93,21 @@ What else was tried
   ``FAIL FF apb_out hold: flat slack -378.08 ps``) and with a latency table
   that doesn't exist (exit 2).
 
+From a clean clone
+------------------
+
+A fresh clone of commit 4b88c41 with an empty build folder ran ``make views
+THREADS=4`` (the layout, the sign-off's extraction, the views, their check and
+the rehearsal) in 15 minutes beside CI: ``view-check: PASS`` and
+``view-rehearsal: PASS`` with the same largest differences (93.98 ps setup,
+13.10 ps hold). CI (``.ci/run``) on the same commit, in a fresh clone with an
+empty HOME, passed in 903 seconds.
+
 Not run
 -------
+
+- ``make GRADE=1ghz views`` was not run again from a clean clone after the
+  rehearsal was added; its rehearsal ran on run 25's views.
 
 - The top has no wiring and no parasitics of its own; the chip's own top,
   with its clock tree and wires, was not available.
