@@ -100,14 +100,13 @@ A fresh clone of commit 4b88c41 with an empty build folder ran ``make views
 THREADS=4`` (the layout, the sign-off's extraction, the views, their check and
 the rehearsal) in 15 minutes beside CI: ``view-check: PASS`` and
 ``view-rehearsal: PASS`` with the same largest differences (93.98 ps setup,
-13.10 ps hold). CI (``.ci/run``) on the same commit, in a fresh clone with an
-empty HOME, passed in 903 seconds.
+13.10 ps hold). Then ``make GRADE=1ghz views THREADS=8`` in the same clone
+took 11 minutes: ``view-check: PASS`` and ``view-rehearsal: PASS`` (62.55 ps
+setup, 18.86 ps hold). CI (``.ci/run``) on the same commit, in a fresh clone
+with an empty HOME, passed in 903 seconds.
 
 Not run
 -------
-
-- ``make GRADE=1ghz views`` was not run again from a clean clone after the
-  rehearsal was added; its rehearsal ran on run 25's views.
 
 - The top has no wiring and no parasitics of its own; the chip's own top,
   with its clock tree and wires, was not available.
