@@ -96,7 +96,7 @@ $(eval $(call layout_stage,pdn,pdn,$(STAGE_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(STAGE_DIR)/pdn.odb $(SYNTH_DIR)/wrappers.tsv))
 $(eval $(call layout_stage,global_place,global_place,$(STAGE_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(STAGE_DIR)/global_place.odb $(SYNTH_DIR)/wrappers.tsv))
-$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb flow/clock_gates.tcl))
+$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb flow/clock_gates.tcl flow/scan_order.tcl))
 
 # CLOCK TREE TO FINAL DATABASE
 # The later stages also read their own settings and the skew schedule, and load both corners.

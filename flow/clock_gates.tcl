@@ -115,7 +115,31 @@ proc cluster_clock_gates {} {
   }
   close $table
   connect_test_enables
+  name_clock_gates
   puts "clock_gates: [dict size $groups] enables, $before gates from synthesis, $after after cloning by location"
+}
+
+# Synthesis names its gates by number. Each gate takes the name of the register bank that holds most of its
+# registers, so that reports and the hand-off netlist say what it gates.
+proc name_clock_gates {} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [inferred_gates]] {
+    set banks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [plain_name [[$iterm getInst] getName]]
+      regsub {\$_.*$} $name "" name
+      regsub {(\[[0-9]+\])+$} $name "" name
+      dict incr banks $name
+    }
+    if {![dict size $banks]} continue
+    set bank [lindex [lsort -stride 2 -index 1 -integer -decreasing $banks] 0]
+    set name "${bank}_clock_gate"
+    for {set index 1} {[dict exists $taken $name]} {incr index} { set name "${bank}_clock_gate_$index" }
+    dict set taken $name 1
+    $gate rename $name
+  }
 }
 
 # Each inferred gate takes its test enable from the nearest net of the scan_en tree that feeds scan flops and has

@@ -9,9 +9,16 @@ set_via_resistance
 
 # ECO IN SHIFT MODE
 # The scan inputs and the chains' hops get their hold repair under the shift constraints. Setup has the whole
-# 10 ns shift period and is left as it is. The margin is wider than in functional mode because the sign-off read
-# scan inputs into gated branches up to 12 ps worse at FF than the router's timer did.
-repair_routed_timing -setup_margin 0 -hold_margin $shift_hold_margin \
+# 10 ns shift period and is left as it is. The sign-off read scan inputs into gated branches up to 12 ps worse at
+# FF than the router's timer did, so the first flop of each chain takes that much more hold uncertainty here.
+# The hops inside the chains keep the functional margin, which release 1.1's chains met at sign-off.
+set first_flops {}
+foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only] {
+  lappend first_flops [get_pins "[get_full_name [get_property $pin instance]]/CLK"]
+}
+set_clock_uncertainty -hold $scan_input_hold_uncertainty $first_flops
+puts "eco_shift: [llength $first_flops] first flops at $scan_input_hold_uncertainty ps of hold uncertainty"
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
   -hold_args [list -max_buffer_percent $hold_max_buffer_percent] -skip_antennas
 set open_count [check_wiring]

@@ -43,7 +43,7 @@ set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 set scan_input_buffer BUFx6f_ASAP7_75t_R  ;# drives the long wire from the south edge to the first flop of a chain
 set setup_margin 10              ;# ps
 set hold_margin 8                ;# ps, over the 8 ps of uncertainty
-set shift_hold_margin 20         ;# ps, in the shift-mode ECO
+set scan_input_hold_uncertainty 20  ;# ps at the chains' first flops in the shift-mode ECO, the clocks' 8 and 12
 set eco_max_slew 250             ;# ps, data pins in the routed ECO
 set hold_max_buffer_percent 8
 

@@ -27,6 +27,11 @@ source flow/clock_gates.tcl
 cluster_clock_gates
 global_connect
 
+# SCAN ORDER AND LOCKUP LATCHES
+source flow/scan_order.tcl
+order_scan_chains
+global_connect
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

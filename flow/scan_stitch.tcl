@@ -89,7 +89,7 @@ foreach clock [dict keys $domains] {
 }
 
 # CHAINS
-set report [open $::stage_dir/scan_chains.rpt w]
+set report [open $::stage_dir/scan_stitch.rpt w]
 puts $report "chain\tclock\tflops\tfirst\tlast"
 foreach {clock first last} $scan_chains {
   set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]

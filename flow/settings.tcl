@@ -94,6 +94,7 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_max_chain 800
 set scan_enable_fanout 24        ;# sinks per buffer of the scan_en tree
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_lockup_cell DLLx1_ASAP7_75t_R  ;# transparent while its clock is low
 
 # SPEED GRADE
 # A speed grade's own settings, which make names when it selects the grade, come last and replace those above.
