@@ -10,6 +10,10 @@ RUN ?= $(notdir $(SIGNOFF_DIR))
 FIGURE_OUT := doc/generated$(if $(GRADE),/$(LEVEL))
 FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/layout/final.v $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
   $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST)
+# The hold-buffer table splits its scan shift class by the hops that make scan-hops finds at FF on the same
+# database. FIGURE_SCAN_HOPS= (empty) writes the table without the split.
+FIGURE_SCAN_HOPS ?= $(CHECK_DIR)/scan_hops/ff_hops.tsv
+FIGURE_INPUTS += $(FIGURE_SCAN_HOPS)
 
 .PHONY: figures
 figures:
@@ -28,7 +32,8 @@ figures:
 
 	python3 scripts/figures/write_tables.py --run $(RUN) --signoff $(SIGNOFF_DIR) --figures $(FIGURE_DIR)/layout \
 	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
-	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT)
+	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT) \
+	  $(if $(FIGURE_SCAN_HOPS),--scan-hops $(FIGURE_SCAN_HOPS))
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out $(FIGURE_OUT)/worst_paths.rst
 	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v --activity $(SIGNOFF_DIR)/activity/activity.tcl \
 	  --out $(FIGURE_DIR)/gating --rst $(FIGURE_OUT)/gating.rst --run $(RUN)

@@ -235,6 +235,11 @@ HOLD_COLUMNS = ["buffer", "cell", "area_um2", "start", "start_clock", "end", "en
                 "source"]
 HOLD_CLASSES = ["macro inputs", "scan shift"] + [f"input ports to ``{clock}``" for clock in CLOCKS] + \
     ["output ports", "crossings"] + [f"within ``{clock}``" for clock in CLOCKS] + ["no functional path"]
+# Scan shift split by the hop that a buffer sits on, from the scan hops at FF
+HOP_CLASSES = {"same leaf": "scan shift, same leaf", "same branch": "scan shift, same branch",
+               "other branch": "scan shift, other branch", "scan input": "scan shift, scan inputs and outputs",
+               "scan output": "scan shift, scan inputs and outputs"}
+HOP_COLUMNS = ["chain", "position", "class", "launch_branch", "latches", "latch_area_um2", "hold_buffer_names"]
 
 
 def hold_class(row):
@@ -259,12 +264,53 @@ def hold_class(row):
     return f"within ``{row['end_clock']}``"
 
 
+def read_hops(path):
+    """Hop class of every hold buffer on a scan hop, and the lockup latches by launching branch."""
+    with open(need(path)) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    reader = csv.reader(lines, delimiter="\t")
+    header = next(reader, None) or []
+    if any(name not in header for name in HOP_COLUMNS):
+        fail(f"{path}: header {header} lacks one of {HOP_COLUMNS}")
+    classes = {}
+    latches = {}
+    for line, values in enumerate(reader, start=2):
+        if len(values) != len(header) or "" in values:
+            fail(f"{path}: row {line} cannot be parsed: {values}")
+        row = dict(zip(header, values))
+        if row["class"] not in HOP_CLASSES:
+            fail(f"{path}: row {line} has no known class ({row['class']})")
+        if row["class"] not in ("scan input", "scan output"):
+            branch = latches.setdefault(row["launch_branch"], [0, 0.0])
+            branch[0] += int(row["latches"])
+            branch[1] += number(row["latch_area_um2"], path)
+        if row["hold_buffer_names"] == "-":
+            continue
+        for buffer in row["hold_buffer_names"].split(","):
+            if buffer in classes:
+                fail(f"{path}: hold buffer {buffer} on two hops")
+            classes[buffer] = HOP_CLASSES[row["class"]]
+    if not latches:
+        fail(f"{path} has no hops between flops")
+    return classes, latches
+
+
 def unit_of(pin):
     return pin.split(".", 1)[0] if "." in pin else "top level"
 
 
-def hold_lines(run, figure_dir, share_limit):
+def hold_lines(run, figure_dir, share_limit, scan_hops=None):
     rows = read_tsv(figure_dir / "ff_hold_buffers.tsv", HOLD_COLUMNS)
+    hop_classes, latches = read_hops(scan_hops) if scan_hops else ({}, {})
+    classes = HOLD_CLASSES
+    if scan_hops:
+        split = list(dict.fromkeys(HOP_CLASSES.values()))
+        index = classes.index("scan shift")
+        classes = classes[:index] + split + classes[index + 1:]
+        known = {row["buffer"] for row in rows}
+        stray = sorted(set(hop_classes) - known)
+        if stray:
+            fail(f"{scan_hops} names {len(stray)} hold buffers that the layout does not hold, first {stray[0]}")
     cells = read_pairs(figure_dir / "ff_cells.txt")
     for name in ("standard_cells", "standard_cell_area_um2"):
         if name not in cells:
@@ -278,6 +324,10 @@ def hold_lines(run, figure_dir, share_limit):
         f"Final layout of sign-off run {run}, classed on the worst FF hold path through each buffer.",
         "",
     ]
+    if scan_hops:
+        lines[-1:-1] = ["Scan shift buffers are split by the class of the scan hop they sit on, from the scan hops "
+                        "at FF (the launching and capturing flops on the same clock leaf, on the same branch or on "
+                        "other branches)."]
     lines += table("Hold buffers", ["figure", "value"], [
         ["buffers", f"{count(len(rows))} ({', '.join(f'{count(n)} ``{m}``' for m, n in sorted(masters.items()))})"],
         ["buffer area", f"{area:.1f} um2"],
@@ -286,10 +336,14 @@ def hold_lines(run, figure_dir, share_limit):
         ["share of the standard-cell area", f"{100 * share:.2f}% (budget {100 * share_limit:.0f}%)"],
     ])
     lines.append("")
-    by_class = {name: [0, 0.0] for name in HOLD_CLASSES}
+    by_class = {name: [0, 0.0] for name in classes}
     by_unit = {}
     for row in rows:
         name = hold_class(row)
+        if name == "scan shift" and scan_hops:
+            if row["buffer"] not in hop_classes:
+                fail(f"hold buffer {row['buffer']} ends at {row['end']} but is on no hop of {scan_hops}")
+            name = hop_classes[row["buffer"]]
         if name not in by_class:
             fail(f"hold buffer {row['buffer']}: no class {name}")
         by_class[name][0] += 1
@@ -302,6 +356,13 @@ def hold_lines(run, figure_dir, share_limit):
     ranked = sorted(by_unit.items(), key=lambda item: (-item[1], item[0]))
     lines += table("Hold buffers by the unit of their endpoint", ["unit", "buffers"],
                    [[f"``{unit}``" if unit != "top level" else unit, count(n)] for unit, n in ranked])
+    if scan_hops:
+        lines.append("")
+        ranked = sorted(latches.items(), key=lambda item: (-item[1][0], item[0]))
+        lines += table("Lockup latches by the clock branch of the launching flop", ["branch", "latches", "area (um2)"],
+                       [[f"``{branch}``", count(n), f"{a:.2f}"] for branch, (n, a) in ranked] +
+                       [["all", count(sum(n for n, _ in latches.values())),
+                         f"{sum(a for _, a in latches.values()):.2f}"]])
     return lines
 
 
@@ -459,6 +520,7 @@ def main():
     parser.add_argument("--settings", required=True, type=Path, nargs="+")
     parser.add_argument("--top", default="avtp_vdec")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--scan-hops", type=Path)
     args = parser.parse_args()
     generator = "scripts/figures/write_tables.py"
 
@@ -480,7 +542,8 @@ def main():
 
     write(args.out / "latency.rst", generator, args.run, latency_lines(args.run, sinks))
     write(args.out / "skew_schedule.rst", generator, args.run, schedule_lines(args.run, sinks, limits, groups))
-    write(args.out / "hold_buffers.rst", generator, args.run, hold_lines(args.run, args.figures, share_limit))
+    write(args.out / "hold_buffers.rst", generator, args.run,
+          hold_lines(args.run, args.figures, share_limit, args.scan_hops))
     write(args.out / "area.rst", generator, args.run,
           area_lines(args.run, args.units, args.top, args.netlist, report))
     return 0
