@@ -370,3 +370,4 @@ include tests/engine_gate/engine_gate.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/figures.mk
+include scripts/scan_hops.mk
