@@ -1,15 +1,17 @@
 # DOCUMENT FIGURES
 # The tables under doc/generated, from one sign-off run's folder (its report and parasitics), the final layout and
 # a synthesis with every module kept, and the worst paths from its timing reports. RUN names the run in the tables.
+# The wrapper table of synthesis names the engine gates.
 FIGURE_DIR := $(BUILD)/figures
 FIGURE_THREADS := 2
 FIGURE_DATABASE ?= $(STAGE_DIR)/final.odb
 FIGURE_NETLIST ?= $(SYNTH_DIR)/netlist.v
+FIGURE_WRAPPERS ?= $(SYNTH_DIR)/wrappers.tsv
 RUN ?= $(notdir $(SIGNOFF_DIR))
 # A speed grade's tables go to a folder of its own.
 FIGURE_OUT := doc/generated$(if $(GRADE),/$(LEVEL))
 FIGURE_INPUTS = $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/layout/final.v $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef \
-  $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST)
+  $(FIGURE_DATABASE) $(FIGURE_DATABASE:.odb=.def) $(FIGURE_NETLIST) $(FIGURE_WRAPPERS)
 
 .PHONY: figures
 figures:
@@ -31,4 +33,4 @@ figures:
 	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --run $(RUN) --out $(FIGURE_OUT)/worst_paths.rst
 	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v --activity $(SIGNOFF_DIR)/activity/activity.tcl \
-	  --out $(FIGURE_DIR)/gating --rst $(FIGURE_OUT)/gating.rst --run $(RUN)
+	  --wrappers $(FIGURE_WRAPPERS) --out $(FIGURE_DIR)/gating --rst $(FIGURE_OUT)/gating.rst --run $(RUN)

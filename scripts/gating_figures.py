@@ -5,8 +5,13 @@ import re
 import sys
 
 REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
+LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|CKINV|INV)")
+SPARE = "spare_"
+LOCKUP_LATCH = "scan_lockup_"
+SYNTHESIS_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
+BIT_INDICES = re.compile(r"(\[\d+\])+$")
 
 
 class Failure(Exception):
@@ -267,11 +272,161 @@ def rate_of(activity, instance, pin, net, inputs):
     raise Failure(f"the activity holds neither pin {key} nor its net {net}")
 
 
+# GATE NAMES
+def read_wrappers(path):
+    """Instances of the engine clock gate wrapper, from the wrapper table written at synthesis."""
+    if not os.path.isfile(path):
+        raise Failure(f"no wrapper table at {path}")
+    wrappers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not all(fields):
+                raise Failure(f"{path}:{number}: cannot read '{line.rstrip()[:80]}'")
+            if fields[1] == "clock_gate":
+                wrappers.append(fields[0])
+    return wrappers
+
+
+def bank_parts(register):
+    """Bank name and bit indices of a register, without the synthesis suffix."""
+    name = SYNTHESIS_SUFFIX.sub("", register)
+    indices = BIT_INDICES.search(name)
+    if not indices:
+        return name, ()
+    return name[:indices.start()], tuple(re.findall(r"\d+", indices.group()))
+
+
+def bank_of(registers, banks):
+    """Name of the largest bank among some registers, with the leading indices they all share or the range of
+    bits they cover, its share of the bank in the whole design, and the count of the other banks."""
+    found = {}
+    for register in registers:
+        stem, indices = bank_parts(register)
+        found.setdefault(stem, []).append(indices)
+    stem = sorted(found, key=lambda name: (-len(found[name]), name))[0]
+    members = found[stem]
+    others = len(found) - 1
+    shared = ()
+    # The last index is the bit, so only the indices before it can name a word of a two-dimensional bank.
+    for position in range(min(len(indices) for indices in members) - 1):
+        values = {indices[position] for indices in members}
+        if len(values) != 1:
+            break
+        shared += (values.pop(),)
+    name = stem + "".join(f"[{value}]" for value in shared)
+    whole = sum(1 for indices in banks[stem] if indices[:len(shared)] == shared)
+    if others or len(members) == whole:
+        return name, others, ""
+    bits = sorted({int(indices[-1]) for indices in members if len(indices) == len(shared) + 1})
+    if len(bits) == len(members) and bits[-1] - bits[0] == len(bits) - 1:
+        return f"{name}[{bits[-1]}{f':{bits[0]}' if len(bits) > 1 else ''}]", 0, ""
+    return name, 0, f" of {whole:,}"
+
+
+def name_gates(gates, registers, wrappers):
+    """Give every gate a label from the registers it drives, or from its engine for a wrapper gate."""
+    driven = {gate["gate"]: [] for gate in gates}
+    banks = {}
+    for name, net, root, gate in registers:
+        if gate is not None:
+            driven[gate].append(name)
+        stem, indices = bank_parts(name)
+        banks.setdefault(stem, []).append(indices)
+    behind = {gate["gate"]: 0 for gate in gates}
+    for gate in gates:
+        if gate["upstream_gate"] != "-":
+            behind[gate["upstream_gate"]] += 1
+
+    found = {wrapper: 0 for wrapper in wrappers}
+    for gate in gates:
+        name = gate["gate"]
+        count = len(driven[name])
+        wrapper = next((wrapper for wrapper in wrappers if name.startswith(wrapper + ".")), None)
+        if wrapper is not None:
+            found[wrapper] += 1
+            engine = wrapper.rsplit(".", 1)[0] if "." in wrapper else wrapper
+            loads = [f"{count:,} registers"] if count else []
+            if behind[name]:
+                loads.append(f"{behind[name]} gates")
+            gate["bank"] = f"engine gate of {engine} ({', '.join(loads) or 'nothing'} behind it)"
+        elif count:
+            stem, others, whole = bank_of(driven[name], banks)
+            more = f" and {others} more" if others else ""
+            gate["bank"] = f"gate of {stem}{more} ({count:,}{whole} register{'s' if count > 1 or whole else ''})"
+        elif behind[name]:
+            gate["bank"] = f"gate of {behind[name]} further gates"
+        else:
+            gate["bank"] = "gate with no registers"
+    missing = [wrapper for wrapper, count in found.items() if not count]
+    if missing:
+        raise Failure(f"no clock gate in the netlist for the wrapper{'s' if len(missing) > 1 else ''} "
+                      f"{', '.join(missing)} of the wrapper table")
+
+
+# DESIGN STRUCTURE
+def read_structure(netlist, wrapper_table=None):
+    """Registers with their clock port and nearest gate, the clock gates, and the lockup latches and spare cells
+    that are kept out of both."""
+    inputs, assigns, instances = read_netlist(netlist)
+    spares = {name: cell for name, (cell, pins) in instances.items() if name.startswith(SPARE)}
+    design = {name: value for name, value in instances.items() if name not in spares}
+    drivers = clock_drivers(design)
+    traced = {}
+
+    # REGISTERS
+    registers = []
+    latches = []
+    for name, (cell, pins) in design.items():
+        if name.startswith(LOCKUP_LATCH):
+            if not LATCH.match(cell):
+                raise Failure(f"{name} is named as a lockup latch but is a {cell}")
+            latches.append(name)
+            continue
+        if not REGISTER.match(cell):
+            continue
+        net = pins.get("CLK")
+        if net is None:
+            raise Failure(f"register {name} ({cell}) has no net on its CLK pin")
+        root, gate = trace(net, name, inputs, assigns, design, drivers, traced)
+        registers.append((name, net, root, gate))
+    if not registers:
+        raise Failure(f"{netlist}: no registers")
+
+    # CLOCK GATES
+    gates = []
+    by_name = {}
+    for name, (cell, pins) in design.items():
+        if not CLOCK_GATE.match(cell):
+            continue
+        for pin in ("CLK", "GCLK", "ENA", "SE"):
+            if pins.get(pin) is None:
+                raise Failure(f"clock gate {name} ({cell}) has nothing on its {pin} pin")
+        root, upstream = trace(pins["CLK"], name, inputs, assigns, design, drivers, traced)
+        gates.append({"gate": name, "cell": cell, "clock_root": root, "enable_net": pins["ENA"],
+                      "test_enable_net": pins["SE"], "upstream_gate": upstream or "-", "registers": 0})
+        by_name[name] = gates[-1]
+    for name, net, root, gate in registers:
+        if gate is not None:
+            by_name[gate]["registers"] += 1
+    if wrapper_table is not None:
+        name_gates(gates, registers, read_wrappers(wrapper_table))
+
+    return {"inputs": inputs, "instances": design, "registers": registers, "gates": gates, "latches": latches,
+            "spares": spares}
+
+
+def gate_labels(netlist, wrapper_table):
+    structure = read_structure(netlist, wrapper_table)
+    return {gate["gate"]: gate["bank"] for gate in structure["gates"]}, structure["instances"]
+
+
 # FIGURES
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="flat cell netlist of the layout")
     parser.add_argument("--activity", help="the sign-off's activity file")
+    parser.add_argument("--wrappers", help="the wrapper table of synthesis, to name the engine gates")
     parser.add_argument("--structure-only", action="store_true",
                         help="registers and gates without any activity figures, to read a netlist alone")
     parser.add_argument("--drop", action="append", default=[],
@@ -280,19 +435,21 @@ def main():
     parser.add_argument("--rst", help="also write the figures as a table for the documents")
     parser.add_argument("--run", help="the sign-off run named in that table")
     args = parser.parse_args()
-    if args.rst and (not args.run or args.structure_only):
-        parser.error("--rst needs --run and the activity")
+    if args.rst and (not args.run or not args.wrappers or args.structure_only):
+        parser.error("--rst needs --run, --wrappers and the activity")
     if not args.activity and not args.structure_only:
         parser.error("--activity is needed unless --structure-only is given")
 
     try:
-        figures, gates = gating_figures(args)
+        figures, gates, clocks = gating_figures(args)
     except (Failure, OSError) as error:
         print(f"gating_figures: FAIL {error}")
         return 1
 
     os.makedirs(args.out, exist_ok=True)
     columns = ["gate", "cell", "clock_root", "enable_net", "test_enable_net", "upstream_gate", "registers"]
+    if args.wrappers:
+        columns.insert(1, "bank")
     if not args.structure_only:
         columns += ["gclk_toggles_per_s", "gclk_duty", "edges_removed_share"]
     with open(os.path.join(args.out, "gates.tsv"), "w") as table:
@@ -305,73 +462,84 @@ def main():
     for name, value in figures.items():
         print(f"gating_figures: {name} {value}")
     if args.rst:
-        write_rst(args.rst, args.run, figures, gates)
+        write_rst(args.rst, args.run, figures, gates, clocks)
     return 0
 
 
-def write_rst(path, run, figures, gates):
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def percent(share):
+    return f"{100 * share:.1f}%"
+
+
+def write_rst(path, run, figures, gates, clocks):
     counts = sorted(gate["registers"] for gate in gates if gate["registers"])
     shares = sorted(float(gate["edges_removed_share"]) for gate in gates if gate["registers"])
+    latches = figures["lockup_latches"]
+    spares = figures["spare_cells"]
     rows = [
         ("registers", f"{figures['registers']:,}"),
         ("registers behind a clock gate", f"{figures['registers_behind_gates']:,} "
-                                          f"({figures['registers_behind_gates_pct']}%)"),
+                                          f"({float(figures['registers_behind_gates_pct']):.1f}%)"),
+        ("register clock edges removed on the workload, each register at its own clock rate",
+         f"{float(figures['edges_removed_pct']):.1f}%"),
         ("clock gates", f"{figures['gates']:,}, of which {figures['gates_behind_gates']} behind an engine gate"),
         ("registers behind one gate", f"{counts[0]} to {counts[-1]}, median {counts[len(counts) // 2]}"),
-        ("clock edges removed at a gate", f"{100 * shares[0]:.1f}% to {100 * shares[-1]:.1f}%, "
-                                          f"median {100 * shares[len(shares) // 2]:.1f}%"),
-        ("register clock edges removed on the workload", f"{figures['edges_removed_pct']}%"),
+        ("clock edges removed at a gate", f"{percent(shares[0])} to {percent(shares[-1])}, "
+                                          f"median {percent(shares[len(shares) // 2])}"),
+        ("lockup latches, counted apart from the registers", f"{latches:,}" if latches else "none"),
+        ("spare cells, left out of every count",
+         f"{spares:,}, of which {figures['spare_registers']} flop{'s' if figures['spare_registers'] != 1 else ''}"
+         if spares else "none"),
     ]
     lines = [f".. Generated by scripts/gating_figures.py from sign-off run {run}. Do not edit; run make figures.", "",
-             f".. list-table:: Clock gating on the workload, sign-off run {run}", "   :header-rows: 1", "",
-             "   * - figure", "     - value"]
-    for name, value in rows:
-        lines += [f"   * - {name}", f"     - {value}"]
+             f"Sign-off run {run}, from its netlist of the final layout and its activity on the workload. The share "
+             "of register clock edges removed counts every register's edges at the frequency of its own clock, so "
+             "it differs from the share of registers behind a gate (see the table by clock). Lockup latches "
+             "(``scan_lockup_*``) and spare cells (``spare_*``) are not counted as registers or gates. A gate is "
+             "named by the register bank that it drives.", ""]
+    lines += list_table(f"Clock gating on the workload, sign-off run {run}", ["figure", "value"], rows)
+
+    rows = []
+    for clock, figure in sorted(clocks.items(), key=lambda item: -item[1]["rate"]):
+        rows.append([f"``{clock}``", f"{figure['rate'] / 2e6:.1f}", f"{figure['registers']:,}",
+                     f"{figure['gated']:,} ({percent(figure['gated'] / figure['registers'])})",
+                     percent(figure["removed"] / figure["offered"]) if figure["offered"] else "-"])
+    lines += list_table("Registers and clock edges removed by clock",
+                        ["clock", "frequency on the workload (MHz)", "registers", "behind a gate", "clock edges removed"], rows)
+
+    engines = [gate for gate in gates if gate["bank"].startswith("engine gate")]
+    inferred = [gate for gate in gates if gate not in engines and gate["registers"]]
+    largest = sorted(inferred, key=lambda gate: (-gate["registers"], gate["bank"]))[:10]
+    fewest = sorted(inferred, key=lambda gate: (float(gate["edges_removed_share"]), gate["bank"]))[:5]
+    for title, chosen in (("Engine gates and the ten largest inferred gates", engines + largest),
+                          ("The five inferred gates that remove the fewest clock edges", fewest)):
+        lines += list_table(title, ["gate", "clock", "clock edges removed"],
+                            [[gate["bank"], f"``{gate['clock_root']}``",
+                              percent(float(gate["edges_removed_share"]))] for gate in chosen])
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path, "w") as out:
-        out.write("\n".join(lines) + "\n")
+        out.write("\n".join(lines))
 
 
 def gating_figures(args):
-    inputs, assigns, instances = read_netlist(args.netlist)
+    structure = read_structure(args.netlist, args.wrappers)
+    inputs = structure["inputs"]
+    instances = structure["instances"]
+    registers = structure["registers"]
+    gates = structure["gates"]
     activity = None
     if not args.structure_only:
         activity = read_activity(args.activity)
         for name in args.drop:
             if activity.pop(name, None) is None:
                 raise Failure(f"--drop {name}: no such name in the activity")
-    drivers = clock_drivers(instances)
-    traced = {}
-
-    # REGISTERS
-    registers = []
-    for name, (cell, pins) in instances.items():
-        if not REGISTER.match(cell):
-            continue
-        net = pins.get("CLK")
-        if net is None:
-            raise Failure(f"register {name} ({cell}) has no net on its CLK pin")
-        root, gate = trace(net, name, inputs, assigns, instances, drivers, traced)
-        registers.append((name, net, root, gate))
-    if not registers:
-        raise Failure(f"{args.netlist}: no registers")
-
-    # CLOCK GATES
-    gates = []
-    behind = {}
-    for name, (cell, pins) in instances.items():
-        if not CLOCK_GATE.match(cell):
-            continue
-        for pin in ("CLK", "GCLK", "ENA", "SE"):
-            if pins.get(pin) is None:
-                raise Failure(f"clock gate {name} ({cell}) has nothing on its {pin} pin")
-        root, upstream = trace(pins["CLK"], name, inputs, assigns, instances, drivers, traced)
-        gates.append({"gate": name, "cell": cell, "clock_root": root, "enable_net": pins["ENA"],
-                      "test_enable_net": pins["SE"], "upstream_gate": upstream or "-", "registers": 0})
-        behind[name] = gates[-1]
-    for name, net, root, gate in registers:
-        if gate is not None:
-            behind[gate]["registers"] += 1
 
     gated = sum(1 for register in registers if register[3] is not None)
     figures = {
@@ -381,33 +549,44 @@ def gating_figures(args):
         "gates": len(gates),
         "gates_without_registers": sum(1 for gate in gates if gate["registers"] == 0),
         "gates_behind_gates": sum(1 for gate in gates if gate["upstream_gate"] != "-"),
+        "lockup_latches": len(structure["latches"]),
+        "spare_cells": len(structure["spares"]),
+        "spare_registers": sum(1 for cell in structure["spares"].values() if REGISTER.match(cell)),
     }
+    clocks = {}
+    for name, net, root, gate in registers:
+        clock = clocks.setdefault(root, {"registers": 0, "gated": 0, "offered": 0.0, "removed": 0.0})
+        clock["registers"] += 1
+        clock["gated"] += gate is not None
     if activity is None:
-        return figures, gates
+        return figures, gates, clocks
 
     # CLOCK EDGES ON THE WORKLOAD
     root_rates = {}
-    for root in {register[2] for register in registers} | {gate["clock_root"] for gate in gates}:
+    for root in set(clocks) | {gate["clock_root"] for gate in gates}:
         if root not in activity:
             raise Failure(f"the activity holds no figures for clock port {root}")
         root_rates[root] = activity[root][0]
         if root_rates[root] <= 0:
             raise Failure(f"clock port {root} does not toggle in the activity")
-    offered = 0.0
-    removed = 0.0
+    for root, clock in clocks.items():
+        clock["rate"] = root_rates[root]
+    # Every register offers the edges of its own clock port, so the share is weighted by clock rate.
     for name, net, root, gate in registers:
         rate = rate_of(activity, name, "CLK", net, inputs)[0]
         if rate > root_rates[root] * 1.001:
             raise Failure(f"register {name} toggles at {rate:g}/s, faster than its clock port {root} ({root_rates[root]:g}/s)")
-        offered += root_rates[root]
-        removed += root_rates[root] - rate
+        clocks[root]["offered"] += root_rates[root]
+        clocks[root]["removed"] += root_rates[root] - rate
     for gate in gates:
         rate, duty = rate_of(activity, gate["gate"], "GCLK", instances[gate["gate"]][1]["GCLK"], inputs)
         gate["gclk_toggles_per_s"] = f"{rate:.6g}"
         gate["gclk_duty"] = f"{duty:.6g}"
         gate["edges_removed_share"] = f"{1.0 - rate / root_rates[gate['clock_root']]:.4f}"
+    offered = sum(clock["offered"] for clock in clocks.values())
+    removed = sum(clock["removed"] for clock in clocks.values())
     figures["edges_removed_pct"] = f"{100.0 * removed / offered:.3f}"
-    return figures, gates
+    return figures, gates, clocks
 
 
 if __name__ == "__main__":
