@@ -30,6 +30,7 @@ figures:
 
 	python3 scripts/figures/write_tables.py --run $(RUN) --signoff $(SIGNOFF_DIR) --figures $(FIGURE_DIR)/layout \
 	  --def $(FIGURE_DATABASE:.odb=.def) --netlist $(FIGURE_NETLIST) --units $(FIGURE_DIR)/units \
+	  --layout-netlist $(SIGNOFF_DIR)/layout/final.v \
 	  --schedule $(SKEW_SCHEDULE) --settings flow/settings.tcl flow/late_settings.tcl --out $(FIGURE_OUT)
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --netlist $(SIGNOFF_DIR)/layout/final.v \
 	  --wrappers $(FIGURE_WRAPPERS) --run $(RUN) --out $(FIGURE_OUT)/worst_paths.rst

@@ -378,7 +378,58 @@ def flat_counts(path):
     return masters
 
 
-def area_lines(run, units_dir, top, flat_netlist, signoff):
+LAYOUT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(", re.M)
+
+
+def kit_lefs(settings):
+    script = "".join(f"source {need(path)}\n" for path in settings) + \
+        "puts \"lefs\\t[concat $cell_lefs $slvt_lef]\"\n"
+    return tcl_values(script, ["lefs"])["lefs"].split()
+
+
+def cell_sizes(lefs):
+    """Master: area in um2 from the kit's cell LEFs."""
+    areas = {}
+    for lef in lefs:
+        master = None
+        for line in need(lef).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                if len(words) < 4 or words[2] != "BY":
+                    fail(f"{lef}: cannot parse '{line.strip()}' of {master}")
+                areas[master] = number(words[1], lef) * number(words[3], lef)
+                master = None
+    if not areas:
+        fail(f"no cell sizes in {' '.join(map(str, lefs))}")
+    return areas
+
+
+def layout_extras(path, sizes):
+    """Count, flops and area of the lockup latches and of the spare cells in the netlist of the final layout."""
+    cells = LAYOUT_CELL.findall(need(path).read_text())
+    if not cells:
+        fail(f"{path}: no cells")
+    extras = {"latches": [0, 0, 0.0], "spares": [0, 0, 0.0]}
+    for master, instance in cells:
+        if instance.startswith("scan_lockup_"):
+            kind = "latches"
+            if not master.startswith(("DLL", "DHL")):
+                fail(f"{path}: {instance} is named as a lockup latch but is a {master}")
+        elif instance.startswith("spare_"):
+            kind = "spares"
+        else:
+            continue
+        if master not in sizes:
+            fail(f"no LEF size for {master} of {instance}")
+        extras[kind][0] += 1
+        extras[kind][1] += master.startswith(("DFF", "SDF"))
+        extras[kind][2] += sizes[master]
+    return extras
+
+
+def area_lines(run, units_dir, top, flat_netlist, signoff, layout_netlist, sizes):
     modules = read_modules(units_dir / "netlist.v")
     areas = read_cell_areas(units_dir / "cells.txt")
     if top not in modules:
@@ -432,17 +483,25 @@ def area_lines(run, units_dir, top, flat_netlist, signoff):
     for name in ("synth_cells", "logic_cells", "registers", "placed_cells", "cell_area_um2"):
         if name not in figures:
             fail(f"the sign-off report has no figure {name}")
-    lines += table("Cell counts and what each counts", ["count", "cells", "registers", "what it counts"], [
-        ["planned", "50,000", "", "instances of the first estimate"],
-        ["flat synthesis, laid out", count(flat_cells), count(flat_registers),
-         f"standard cells of the flat netlist ({flat_area:,.1f} um2), without its {flat_macros} macros"],
-        ["sign-off ``synth_cells``", count(int(figures["synth_cells"])), count(int(figures["registers"])),
+    extras = layout_extras(layout_netlist, sizes)
+    latches, spares = extras["latches"], extras["spares"]
+    lines += table("Cell counts and what each counts", ["count", "cells", "registers", "area (um2)", "what it counts"], [
+        ["planned", "50,000", "", "", "instances of the first estimate"],
+        ["flat synthesis, laid out", count(flat_cells), count(flat_registers), f"{flat_area:,.1f}",
+         f"standard cells of the flat netlist, without its {flat_macros} macros"],
+        ["sign-off ``synth_cells``", count(int(figures["synth_cells"])), count(int(figures["registers"])), "",
          "the same netlist's standard cells"],
-        ["sign-off ``logic_cells``", count(int(figures["logic_cells"])), "",
+        ["sign-off ``logic_cells``", count(int(figures["logic_cells"])), "", "",
          f"the same without its {count(buffers)} buffers and {count(ties)} tie cells"],
-        ["synthesis by unit", count(grand[0]), count(grand[1]), "the table above, optimised over the borders"],
-        ["sign-off ``placed_cells``", count(int(figures["placed_cells"])), "",
-         f"the final layout's standard cells, taps and fillers left out ({figures['cell_area_um2']:,.1f} um2)"],
+        ["synthesis by unit", count(grand[0]), count(grand[1]), f"{grand[2]:,.1f}",
+         "the table above, optimised over the borders"],
+        ["sign-off ``placed_cells``", count(int(figures["placed_cells"])), "", f"{figures['cell_area_um2']:,.1f}",
+         "the final layout's standard cells, taps and fillers left out"],
+        ["lockup latches", count(latches[0]), "", f"{latches[2]:,.1f}",
+         "``scan_lockup_*`` latches of the final layout, which are not registers of the design"],
+        ["spare cells", count(spares[0]), "", f"{spares[2]:,.1f}",
+         f"``spare_*`` cells of the final layout with their tie cells and {count(spares[1])} "
+         f"flop{'s' if spares[1] != 1 else ''}, outside the logic and the clock tree"],
     ])
     return lines
 
@@ -455,6 +514,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--units", required=True, type=Path)
+    parser.add_argument("--layout-netlist", required=True, type=Path,
+                        help="the sign-off's netlist of the final layout, for its lockup latches and spare cells")
     parser.add_argument("--schedule", required=True, type=Path)
     parser.add_argument("--settings", required=True, type=Path, nargs="+")
     parser.add_argument("--top", default="avtp_vdec")
@@ -482,7 +543,8 @@ def main():
     write(args.out / "skew_schedule.rst", generator, args.run, schedule_lines(args.run, sinks, limits, groups))
     write(args.out / "hold_buffers.rst", generator, args.run, hold_lines(args.run, args.figures, share_limit))
     write(args.out / "area.rst", generator, args.run,
-          area_lines(args.run, args.units, args.top, args.netlist, report))
+          area_lines(args.run, args.units, args.top, args.netlist, report, args.layout_netlist,
+                     cell_sizes(kit_lefs(args.settings))))
     return 0
 
 
