@@ -5,7 +5,9 @@
 HOPS_DATABASE ?= $(STAGE_DIR)/final.odb
 HOPS_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 HOPS_CHAINS ?= $(dir $(HOPS_DATABASE))scan_chains.rpt
-HOPS_DIR := $(CHECK_DIR)/scan_hops
+# HOPS_MODE=func reads the functional constraints instead, into a folder of its own.
+HOPS_MODE ?= shift
+HOPS_DIR := $(CHECK_DIR)/scan_hops$(if $(filter func,$(HOPS_MODE)),_func)
 HOPS_THREADS := 4
 
 .PHONY: scan-hops
@@ -13,7 +15,7 @@ scan-hops:
 	rm -rf $(HOPS_DIR)
 	mkdir -p $(HOPS_DIR)
 	@for corner in ff ss; do \
-	  HOPS_CORNER=$$corner HOPS_DIR=$(HOPS_DIR) HOPS_THREADS=$(HOPS_THREADS) HOPS_DATABASE=$(HOPS_DATABASE) \
+	  HOPS_CORNER=$$corner HOPS_MODE=$(HOPS_MODE) HOPS_DIR=$(HOPS_DIR) HOPS_THREADS=$(HOPS_THREADS) HOPS_DATABASE=$(HOPS_DATABASE) \
 	    HOPS_SPEF=$(HOPS_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef HOPS_CHAINS=$(HOPS_CHAINS) \
 	    $(LAYOUT) scripts/scan_hops.tcl > $(HOPS_DIR)/$$corner.log 2>&1; status=$$?; \
 	  grep "^scan_hops:" $(HOPS_DIR)/$$corner.log || tail -20 $(HOPS_DIR)/$$corner.log; \

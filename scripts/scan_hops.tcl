@@ -14,13 +14,14 @@ foreach input [list $::env(HOPS_DATABASE) $::env(HOPS_SPEF) $::env(HOPS_CHAINS)]
 }
 set_thread_count $::env(HOPS_THREADS)
 
-# ONE CORNER, SIGN-OFF PARASITICS, SHIFT MODE
+# ONE CORNER, SIGN-OFF PARASITICS, ONE MODE
+# Functional mode times the hops too, since the scan input's hold check does not depend on the scan enable.
 set vt_corner [string toupper $corner]
 foreach lib [concat [corner_libs $vt_corner] [slvt_libs $vt_corner] $macro_libs] { read_liberty $lib }
 read_db $::env(HOPS_DATABASE)
 read_spef $::env(HOPS_SPEF)
 set ::clock_tree_built 1
-read_sdc $sdc_shift
+read_sdc [dict get [list shift $sdc_shift func $sdc_func] $::env(HOPS_MODE)]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -272,6 +273,8 @@ foreach hop $hops {
   set launch_is_port [string match scan_in* $launch]
   set capture_is_port [string match scan_out* $capture]
   set end [expr {$capture_is_port ? $capture : "$capture/SI"}]
+  # functional mode holds the scan inputs constant and leaves the scan outputs without a hold check
+  if {$::env(HOPS_MODE) eq "func" && ($launch_is_port || $capture_is_port)} continue
   if {!$launch_is_port} { check_annotated "$launch/QN" }
 
   # Segments between latches, each ending at a latch D or the capture pin
