@@ -1,9 +1,13 @@
 include = "signoff/avtp_vdec.limits.toml"
 design = "design.json"
 
+# The final layout unless -D stage=NAME picks an earlier stage, such as cts for a power check before routing.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/netlist.v"
-def = "build/flow/stages/final.def"
+def = "build/flow/stages/$stage.def"
 gds = "build/flow/stages/final.gds"
 
 # MODES
@@ -105,6 +109,12 @@ workload = "test=workload"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb"]
 reason = "every register is a whole 32-bit word: the byte address bits, the write strobes and the protection type are ignored, as the interface note states"
+
+# Each chain switches clock branch through a lockup latch where the launching flop sits behind a gate.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1, transparent while the launching flop's clock is low) between chain flops on different clock branches; they lie only on scan paths, which scan_en at 0 leaves unused"
 
 # CROSSINGS
 [[crossing]]
