@@ -67,7 +67,7 @@ set cell_gds [list \
 
 # TARGETS OF THE PROJECT CHECKS
 set slvt_max_share 0.28          ;# SLVT cells over all cells
-set hold_max_area_share 0.08     ;# hold buffers over the standard-cell area
+set hold_max_area_share 0.02     ;# hold buffers over the standard-cell area, release 1.3
 set final_max_utilization 0.65   ;# cells, taps and macros over the core, after the last repair
 set core_max_aspect 1.3
 

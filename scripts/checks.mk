@@ -49,7 +49,7 @@ GATING_DIR := $(CHECK_DIR)/gating
 GATING_DROP ?=
 gating-figures:
 	rm -rf $(GATING_DIR)
-	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v \
+	python3 scripts/gating_figures.py --netlist $(SIGNOFF_DIR)/layout/final.v --wrappers $(SYNTH_DIR)/wrappers.tsv \
 	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --out $(GATING_DIR) $(if $(GATING_DROP),--drop '$(GATING_DROP)')
 
 # SHIFT CLOCKING
