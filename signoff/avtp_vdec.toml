@@ -1,13 +1,10 @@
 include = "signoff/avtp_vdec.limits.toml"
 design = "design.json"
 
-# The final layout unless -D stage=NAME picks an earlier stage, such as cts for a power check before routing.
-[vars]
-stage = "final"
 
 [files]
 synth = "build/flow/synth/netlist.v"
-def = "build/flow/stages/$stage.def"
+def = "build/flow/stages/final.def"
 gds = "build/flow/stages/final.gds"
 
 # MODES

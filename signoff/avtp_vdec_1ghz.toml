@@ -3,13 +3,10 @@
 include = "signoff/avtp_vdec_1ghz.limits.toml"
 design = "designs/avtp_vdec_1ghz.json"
 
-# The final layout unless -D stage=NAME picks an earlier stage, such as cts for a power check before routing.
-[vars]
-stage = "final"
 
 [files]
 synth = "build/avtp_vdec_1ghz/flow/synth/netlist.v"
-def = "build/avtp_vdec_1ghz/flow/stages/$stage.def"
+def = "build/avtp_vdec_1ghz/flow/stages/final.def"
 gds = "build/avtp_vdec_1ghz/flow/stages/final.gds"
 
 # MODES
