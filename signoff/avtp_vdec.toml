@@ -1,7 +1,6 @@
 include = "signoff/avtp_vdec.limits.toml"
 design = "design.json"
 
-
 [files]
 synth = "build/flow/synth/netlist.v"
 def = "build/flow/stages/final.def"

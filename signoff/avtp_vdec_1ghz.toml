@@ -3,7 +3,6 @@
 include = "signoff/avtp_vdec_1ghz.limits.toml"
 design = "designs/avtp_vdec_1ghz.json"
 
-
 [files]
 synth = "build/avtp_vdec_1ghz/flow/synth/netlist.v"
 def = "build/avtp_vdec_1ghz/flow/stages/final.def"
