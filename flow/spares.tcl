@@ -65,7 +65,7 @@ proc insert_spares {sites_file} {
         if {$inst eq "NULL" || $inst eq ""} { error "insert_spares: spare_${cluster}_${kind}_$n exists already" }
         lappend cells $inst
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
             lappend inputs [$inst findITerm [$mterm getName]]
           }
         }
