@@ -149,7 +149,7 @@ def write_table(path, run, def_path, clusters, cells, masters, cell_area, worst)
         share = per_cluster[master]
         lines += [f"   * - ``{master}``", f"     - {share:g}", f"     - {counts[master]}",
                   f"     - {counts[master] * area[master]:.2f}"]
-    lines += [f"   * - total", f"     - {len(cells) / len(clusters):g}", f"     - {len(cells)}", f"     - {total:.2f}", ""]
+    lines += ["   * - total", f"     - {len(cells) / len(clusters):g}", f"     - {len(cells)}", f"     - {total:.2f}", ""]
     lines += [
         f"{len(clusters)} clusters hold {total:.2f} um2 of spare cells, {100 * total / cell_area:.2f}% of the "
         f"{cell_area:,.0f} um2 of standard cells (taps and fillers left out). Every row point lies within "
