@@ -40,18 +40,18 @@ proc insert_spares {sites_file} {
 
   # ROW GRID
   set row_orient [dict create]
-  set site_width 0
   foreach row [$block getRows] {
-    lassign [$row getOrigin] row_x row_y
-    dict set row_orient $row_y [$row getOrient]
-    set site_width [[$row getSite] getWidth]
-    set grid_x $row_x
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
   }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set first_row [lindex [$block getRows] 0]
+  set grid_x [lindex [$first_row getOrigin] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
 
+  set sites [spare_sites $sites_file]
   set total_cells 0
   set total_area 0.0
-  foreach {index x y} [spare_sites $sites_file] {
+  foreach {index x y} $sites {
     set cluster [format %02d $index]
 
     # CELLS
@@ -129,5 +129,5 @@ proc insert_spares {sites_file} {
     }
   }
   global_connect
-  puts [format "spares: %d clusters, %d cells, %.1f um2" [expr {[llength [spare_sites $sites_file]] / 3}] $total_cells $total_area]
+  puts [format "spares: %d clusters, %d cells, %.1f um2" [expr {[llength $sites] / 3}] $total_cells $total_area]
 }
