@@ -6,21 +6,29 @@ KIT_VERILOG = $(call setting,platform_dir)/verilog
 .PHONY: scan-shift xcheck gating-figures shift-clocking
 
 # SCAN SHIFT
-# SCAN_BREAK=N runs the check on a copy of the netlist with chain N broken, and SCAN_TIE_GATE=NAME (or first)
-# on one with that clock gate's test enable tied low, to see it fail.
+# SCAN_NETLIST=FILE checks that netlist instead of writing one from the database. SCAN_BREAK=N runs the check on a
+# copy with chain N broken, SCAN_TIE_GATE=NAME (or first) on one with that clock gate's test enable tied low, and
+# SCAN_TIE_LATCH=NAME (or first) on one with that lockup latch's clock tied high, to see it fail.
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_DATABASE ?= $(STAGE_DIR)/final.odb
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= $(STAGE_DIR)/scan_chains.rpt
 SCAN_LIBS = $(wildcard $(call setting,lib_dir)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 SCAN_BREAK ?=
 SCAN_TIE_GATE ?=
+SCAN_TIE_LATCH ?=
 scan-shift:
-	@test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL $(SCAN_DATABASE) not found"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
+ifeq ($(SCAN_NETLIST),)
+	@test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL $(SCAN_DATABASE) not found"; exit 1; }
 	DATABASE=$(SCAN_DATABASE) NETLIST=$(SCAN_DIR)/netlist.v $(LAYOUT) scripts/scan/write_netlist.tcl \
 	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
-	python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/netlist.v --chains $(STAGE_DIR)/scan_chains.rpt \
-	  --liberty $(SCAN_LIBS) --macro-liberty $(MACRO_LIBS) --work $(SCAN_DIR) --threads $(CHECK_THREADS) \
-	  $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK)) $(if $(SCAN_TIE_GATE),--tie-gate '$(SCAN_TIE_GATE)')
+	@grep "^write_netlist:" $(SCAN_DIR)/netlist.log
+endif
+	python3 scripts/scan_shift.py --netlist $(or $(SCAN_NETLIST),$(SCAN_DIR)/netlist.v) --chains $(SCAN_CHAINS) \
+	  --wrappers $(SYNTH_DIR)/wrappers.tsv --liberty $(SCAN_LIBS) --macro-liberty $(MACRO_LIBS) --work $(SCAN_DIR) \
+	  --threads $(CHECK_THREADS) $(if $(SCAN_BREAK),--break-chain $(SCAN_BREAK)) \
+	  $(if $(SCAN_TIE_GATE),--tie-gate '$(SCAN_TIE_GATE)') $(if $(SCAN_TIE_LATCH),--tie-latch '$(SCAN_TIE_LATCH)')
 
 # UNKNOWN OUTPUTS AFTER RESET
 # XCHECK_PATCH=FILE runs the check on a patched copy of the RTL, to see it fail.

@@ -12,6 +12,8 @@ CHAINS = 32
 FLUSH = "0011"
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
+LATCHES = ("DLL", "DHL")
+SPARE = "spare_"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
@@ -61,12 +63,38 @@ def read_netlist(path):
     return instances, loads
 
 
-def is_scan_flop(cell):
-    return cell.startswith("SDFH")
+def is_spare(name):
+    return name.lstrip("\\").startswith(SPARE)
+
+
+def is_scan_flop(cell, name):
+    return cell.startswith("SDFH") and not is_spare(name)
+
+
+def is_latch(cell, name):
+    return cell.startswith(LATCHES) and not is_spare(name)
+
+
+def clock_gates(instances):
+    return sorted(name for name, (cell, pins) in instances.items() if cell.startswith("ICG") and not is_spare(name))
+
+
+def read_wrappers(path):
+    engines = []
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                fail(f"{path}: unparsed line: {line.strip()}")
+            if fields[1] == "clock_gate":
+                engines.append(fields[0])
+    if not engines:
+        fail(f"{path}: no clock_gate wrapper")
+    return engines
 
 
 def hop(instances, loads, net):
-    """Follow a net through buffers and inverters to the scan inputs and scan outputs it reaches."""
+    """Follow a net through buffers and inverters to the scan inputs, latch inputs and scan outputs it reaches."""
     ends = []
     pending = [(net, 0)]
     seen = set()
@@ -84,30 +112,55 @@ def hop(instances, loads, net):
                 pending.append((pins["Y"], inversions))
             elif cell.startswith(INVERTERS) and pin == "A":
                 pending.append((pins["Y"], inversions + 1))
-            elif is_scan_flop(cell) and pin == "SI":
+            elif is_scan_flop(cell, name) and pin == "SI":
                 ends.append(("flop", name, inversions))
+            elif is_latch(cell, name) and pin == "D":
+                ends.append(("latch", name, inversions))
     return ends
 
 
 def trace_chain(instances, loads, index):
+    """Flops and latches of a chain in shift order, the inversions between them, and what stopped the trace."""
     net = f"scan_in[{index}]"
     flops = []
+    latches = []
     inversions = 0
     while True:
         ends = hop(instances, loads, net)
         if len(ends) != 1:
             found = ", ".join(str(end[1]) for end in ends) or "nothing"
-            return flops, inversions, f"after {len(flops)} flops the chain reaches {found}"
+            return flops, latches, inversions, f"after {len(flops)} flops the chain reaches {found}"
         kind, target, count = ends[0]
         inversions += count
         if kind == "port":
             if target != index:
-                return flops, inversions, f"ends on scan_out[{target}]"
-            return flops, inversions, None
-        if target in flops:
-            return flops, inversions, f"loops back to {target}"
-        flops.append(target)
-        net = instances[target][1]["QN"]
+                return flops, latches, inversions, f"ends on scan_out[{target}]"
+            return flops, latches, inversions, None
+        if target in flops or any(target == latch for latch, _ in latches):
+            return flops, latches, inversions, f"loops back to {target}"
+        if kind == "latch":
+            latches.append((target, flops[-1] if flops else None))
+            net = instances[target][1].get("Q")
+        else:
+            flops.append(target)
+            net = instances[target][1].get("QN")
+        if net is None:
+            return flops, latches, inversions, f"{target} drives no net"
+
+
+def latch_errors(instances, latches):
+    """A lockup latch must be open while CLK is low and clocked from the net of the flop that launches into it."""
+    errors = []
+    for latch, launch in latches:
+        cell, pins = instances[latch]
+        if not cell.startswith("DLL"):
+            errors.append(f"{latch} is a {cell}, open while CLK is high")
+        elif launch is None:
+            errors.append(f"{latch} has no flop before it")
+        elif pins.get("CLK") != instances[launch][1].get("CLK"):
+            errors.append(f"{latch} clocked from {pins.get('CLK')}, the flop before it {launch} from "
+                          f"{instances[launch][1].get('CLK')}")
+    return errors
 
 
 # CELL MODELS
@@ -123,8 +176,7 @@ def write_models(instances, liberty_files, macro_files, work):
         fail(f"cell models not written: {result.stderr.strip()[-400:]}")
     defined = set(re.findall(r"^module\s+(\w+)", models.read_text() + macros.read_text(), re.M))
 
-    # The Liberty view of the clock gate has no function, so it is modelled here as latch and AND. The model
-    # holds every functional enable at 0, so in shift a gate passes the clock by its test enable alone.
+    # The Liberty view of the clock gate has no function, so it is modelled here as latch and AND.
     gates = sorted({cell for cell, pins in instances.values() if cell.startswith("ICG")} - defined)
     with open(work / "clock_gates.v", "w") as out:
         for gate in gates:
@@ -132,13 +184,29 @@ def write_models(instances, liberty_files, macro_files, work):
                       "  output GCLK;\n"
                       "  input ENA, SE, CLK;\n"
                       "  reg enable_latch;\n"
-                      "  always_latch if (!CLK) enable_latch = SE;\n"
+                      "  always_latch if (!CLK) enable_latch = ENA | SE;\n"
                       "  assign GCLK = CLK & enable_latch;\n"
                       "endmodule\n")
     missing = sorted({cell for cell, pins in instances.values()} - defined - set(gates))
     if missing:
         fail(f"no model for {', '.join(missing)}")
     return [models, macros, work / "clock_gates.v"]
+
+
+def hierarchical(name, pin):
+    return f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+
+
+def write_enable_hold(gates, work):
+    """Force every gate's ENA low in the testbench, and count afterwards how many read back 0."""
+    with open(work / "hold_enables.svh", "w") as out:
+        out.write("// written by scan_shift.py\n")
+        for gate in gates:
+            out.write(f"force {hierarchical(gate, 'ENA')} = 1'b0;\n")
+    with open(work / "count_enables.svh", "w") as out:
+        out.write("// written by scan_shift.py\n")
+        for gate in gates:
+            out.write(f"if ({hierarchical(gate, 'ENA')} == 1'b0) enables_held++;\n")
 
 
 # STIMULUS
@@ -203,6 +271,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain table of the stitch stage")
+    parser.add_argument("--wrappers", required=True, help="wrapper instances from synthesis")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--work", required=True)
@@ -211,14 +280,17 @@ def main():
     parser.add_argument("--break-chain", type=int, help="move the scan input of a flop on this chain to a wrong net")
     parser.add_argument("--tie-gate", help="tie the test enable of this clock gate (or of the first inferred one, "
                         "for 'first') low")
+    parser.add_argument("--tie-latch", help="tie the clock of this lockup latch (or of the first one, for 'first') "
+                        "high")
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    for path in [args.netlist, args.chains, *args.liberty, *args.macro_liberty]:
+    for path in [args.netlist, args.chains, args.wrappers, *args.liberty, *args.macro_liberty]:
         if not Path(path).is_file():
             fail(f"{path} not found")
     chains = read_chain_table(args.chains)
+    engine_paths = read_wrappers(args.wrappers)
     netlist = Path(args.netlist)
 
     # BROKEN COPY
@@ -226,8 +298,8 @@ def main():
     # scan output of the flop before it on the next chain.
     if args.break_chain is not None:
         instances, loads = read_netlist(netlist)
-        victim_flops, _, error = trace_chain(instances, loads, args.break_chain)
-        other_flops, _, _ = trace_chain(instances, loads, (args.break_chain + 1) % CHAINS)
+        victim_flops, _, _, error = trace_chain(instances, loads, args.break_chain)
+        other_flops, _, _, _ = trace_chain(instances, loads, (args.break_chain + 1) % CHAINS)
         if error or len(victim_flops) < 100 or len(other_flops) < 100:
             fail("cannot break a chain that does not trace")
         victim = victim_flops[99]
@@ -244,9 +316,9 @@ def main():
     # Used once to see the check fail: one clock gate's test enable is tied low, so its registers stop in shift.
     if args.tie_gate is not None:
         instances, loads = read_netlist(netlist)
-        gates = sorted(name for name, (cell, pins) in instances.items()
-                       if cell.startswith("ICG") and "u_clock_gate" not in name)
-        gate = gates[0] if args.tie_gate == "first" and gates else args.tie_gate
+        inferred = [gate for gate in clock_gates(instances)
+                    if not any(gate.lstrip("\\").startswith(path + ".") for path in engine_paths)]
+        gate = inferred[0] if args.tie_gate == "first" and inferred else args.tie_gate
         if gate not in instances:
             fail(f"no clock gate {gate} to tie low")
         text = netlist.read_text()
@@ -257,20 +329,42 @@ def main():
         netlist.write_text(text[:start] + statement + text[end:])
         print(f"scan_shift: copy {netlist} with the test enable of {gate} tied low")
 
+    # LATCH THAT NEVER OPENS
+    # Used once to see the check fail: with CLK tied high the latch keeps its power-up value.
+    if args.tie_latch is not None:
+        instances, loads = read_netlist(netlist)
+        latches = sorted(name for name, (cell, pins) in instances.items() if is_latch(cell, name))
+        latch = latches[0] if args.tie_latch == "first" and latches else args.tie_latch
+        if latch not in instances or not is_latch(instances[latch][0], latch):
+            fail(f"no latch {latch} to tie")
+        text = netlist.read_text()
+        start = text.index(latch + " ")
+        end = text.index(");", start)
+        statement = re.sub(r"\.CLK\([^)]*\)", ".CLK(1'b1)", text[start:end])
+        netlist = work / "latch_tied.v"
+        netlist.write_text(text[:start] + statement + text[end:])
+        print(f"scan_shift: copy {netlist} with the clock of {latch} tied high")
+
     # STATIC TRACE
     instances, loads = read_netlist(netlist)
-    gate_count = sum(1 for cell, pins in instances.values() if cell.startswith("ICG"))
-    print(f"scan_shift: {gate_count} clock gates, each modelled with its functional enable at 0")
+    gates = clock_gates(instances)
+    engine_gates = [gate for gate in gates if any(gate.lstrip("\\").startswith(path + ".") for path in engine_paths)]
+    spares = sum(1 for name in instances if is_spare(name))
+    print(f"scan_shift: {len(gates)} clock gates ({len(gates) - len(engine_gates)} inferred, {len(engine_gates)} "
+          f"in the engines), {spares} spare cells left out")
     failures = []
     expected = {}
-    print("chain  clock    flops  traced  inversions  polarity")
+    chain_latches = set()
+    print("chain  clock    flops  traced  latches  inversions  polarity")
     for index in range(CHAINS):
-        flops, inversions, error = trace_chain(instances, loads, index)
+        flops, latches, inversions, error = trace_chain(instances, loads, index)
         length = chains[index]["flops"]
         inverted = (length + inversions) % 2
         expected[index] = (length, inverted)
-        print(f"{index:5d}  {chains[index]['clock']:7s} {length:6d} {len(flops):7d} {inversions:11d}  "
-              f"{'inverted' if inverted else 'true'}")
+        chain_latches.update(latch for latch, _ in latches)
+        print(f"{index:5d}  {chains[index]['clock']:7s} {length:6d} {len(flops):7d} {len(latches):8d} "
+              f"{inversions:11d}  {'inverted' if inverted else 'true'}")
+        failures += [f"chain {index}: {error}" for error in latch_errors(instances, latches)]
         if error:
             failures.append(f"chain {index}: trace {error}")
         elif len(flops) != length:
@@ -278,16 +372,24 @@ def main():
         elif [flops[0].lstrip("\\"), flops[-1].lstrip("\\")] != [chains[index]["first"], chains[index]["last"]]:
             failures.append(f"chain {index}: runs from {flops[0]} to {flops[-1]}, not as the stitch table gives")
 
+    lockups = {name for name, (cell, pins) in instances.items()
+               if name.lstrip("\\").startswith("scan_lockup_") and is_latch(cell, name)}
+    print(f"scan_shift: {len(chain_latches)} latches on the chains, {len(lockups)} lockup latches in the netlist")
+    if lockups - chain_latches:
+        failures.append(f"{len(lockups - chain_latches)} lockup latches on no chain, such as "
+                        f"{sorted(lockups - chain_latches)[0]}")
+
     # MODELS AND BUILD
     # C++ optimization is off because it halves the build, and the run takes under a second without it.
     models = write_models(instances, args.liberty, args.macro_liberty, work)
+    write_enable_hold(gates, work)
     build = work / "obj"
     shutil.rmtree(build, ignore_errors=True)
     tb = Path(__file__).resolve().parent / "scan" / "shift_tb.sv"
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "shift_tb",
                "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0",
-               "--Mdir", str(build), "-o", "shift_tb", *map(str, models), str(netlist), str(tb)]
+               "--Mdir", str(build), "-o", "shift_tb", f"+incdir+{work}", *map(str, models), str(netlist), str(tb)]
     with open(work / "build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -309,6 +411,11 @@ def main():
             result = subprocess.run(run, stdout=log, stderr=subprocess.STDOUT, timeout=600)
         if result.returncode != 0 or not response.exists():
             fail(f"simulation with seed {seed} failed, see {work / f'run_{seed}.log'}")
+        held = re.search(r"^shift_tb: (\d+) clock gate enables held at 0", (work / f"run_{seed}.log").read_text(), re.M)
+        if not held:
+            fail(f"{work / f'run_{seed}.log'}: no count of held gate enables")
+        if int(held.group(1)) != len(gates):
+            failures.append(f"seed {seed}: {held.group(1)} of {len(gates)} clock gate enables read 0 in the shift")
         outputs = read_response(response, cycles)
 
         # Every scan_out is checked from the cycle the first flush bit reaches it, so a bit left unknown
@@ -319,14 +426,16 @@ def main():
             if errors:
                 failures.append(f"seed {seed} chain {index}: {errors} of {cycles - length} cycles wrong, scan_out "
                                 f"{diagnose(patterns, outputs[index], flush_cycles)}")
-        print(f"seed {seed}: {cycles} shift cycles, flush {flush_cycles}, longest chain {longest}")
+        print(f"seed {seed}: {cycles} shift cycles, flush {flush_cycles}, longest chain {longest}, "
+              f"{held.group(1)} gate enables forced to 0")
 
     for failure in failures:
         print(f"scan_shift: FAIL {failure}")
     if failures:
         print(f"scan_shift: FAIL ({len(failures)} failures)")
         sys.exit(1)
-    print(f"scan_shift: PASS ({CHAINS} chains, {sum(length for length, _ in expected.values())} flops)")
+    print(f"scan_shift: PASS ({CHAINS} chains, {sum(length for length, _ in expected.values())} flops, "
+          f"{len(chain_latches)} lockup latches, {len(gates)} gate enables held at 0)")
 
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ module shift_tb;
   int          response_file;
   string       stimulus_path;
   string       response_path;
+  int          enables_held = 0;
 
   // DESIGN
   // Resets stay released: in scan_mode they reach only the functional data inputs, which scan_en bypasses.
@@ -51,6 +52,13 @@ module shift_tb;
     .scan_out              (scan_out)
   );
 
+  // FUNCTIONAL ENABLES
+  // Every clock gate's ENA is forced low for the whole run, so a register only gets a clock through its gate's
+  // SE. The force list is written with the netlist's gate names by the check script.
+  initial begin
+    `include "hold_enables.svh"
+  end
+
   // SHIFT CLOCK
   always #5ns shift_clock = ~shift_clock;
 
@@ -71,6 +79,8 @@ module shift_tb;
       #6ns;
     end
     $fclose(response_file);
+    `include "count_enables.svh"
+    $display("shift_tb: %0d clock gate enables held at 0", enables_held);
     $display("shift_tb: %0d cycles", cycles);
     $finish;
   end
