@@ -11,6 +11,7 @@ from collections import defaultdict
 NORTH_FLIPS = {"S", "FS"}           # R180, MX
 SOUTH_UPRIGHT = {"N", "FN"}         # R0, MY
 PINS_EAST = {"S", "FN"}             # R180, MY: the left pin edge of R0 turns east
+LATCHES = ("DLL", "DHL")
 
 
 def read_settings():
@@ -308,6 +309,12 @@ def check_chains(layout, settings, masters, wrappers, out):
         for member in members:
             net_of[member] = net
 
+    def spare(instance):
+        return instance.startswith("spare_")
+
+    def is_latch(instance):
+        return components[instance]["master"].startswith(LATCHES) and not spare(instance)
+
     def loads(net):
         for instance, pin in nets.get(net, []):
             if instance == "PIN":
@@ -321,7 +328,7 @@ def check_chains(layout, settings, masters, wrappers, out):
         return [name for name, pin in pins.items() if pin["direction"] == "INPUT"] == ["A"] and "Y" in pins
 
     def through_buffers(net, wanted):
-        """The loads of a net that are pin wanted of a flop or ports, looking through buffers and inverters."""
+        """The loads of a net that are pin wanted of a flop, latch inputs or ports, through buffers and inverters."""
         found, queue, seen = [], [net], set()
         while queue:
             current = queue.pop()
@@ -335,7 +342,9 @@ def check_chains(layout, settings, masters, wrappers, out):
                     output = net_of.get((instance, "Y"))
                     if output:
                         queue.append(output)
-                elif pin == wanted:
+                elif pin == wanted and not spare(instance):
+                    found.append((instance, pin))
+                elif pin == "D" and is_latch(instance):
                     found.append((instance, pin))
         return found
 
@@ -367,9 +376,10 @@ def check_chains(layout, settings, masters, wrappers, out):
     sync_paths = [path for path, kind in wrappers if kind == "sync_cell"]
     reset_paths = [path for path, kind in wrappers if kind == "reset_sync"]
     under = lambda name, paths: any(name.startswith(path + ".") for path in paths)
+    first_stage = lambda name: any(name.startswith(path + ".sync_stage1") for path in sync_paths)
     maximum = int(settings["scan_max_chain"])
 
-    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH") and not spare(name)}
     on_chain = {}
     domain_counts = defaultdict(int)
     for name in scan_flops:
@@ -379,31 +389,38 @@ def check_chains(layout, settings, masters, wrappers, out):
         if not out.check(port_net is not None, f"chain {chain}: no scan_in port"):
             continue
         order = []
+        latches = []
         step = through_buffers(port_net, "SI")
         while True:
-            flops = [item for item in step if item[0] != "PIN"]
+            cells = [item for item in step if item[0] != "PIN"]
             ports = [pin for owner, pin in step if owner == "PIN" and pin.startswith("scan_out")]
             if ports:
-                out.check(ports == [f"scan_out[{chain}]"] and not flops,
+                out.check(ports == [f"scan_out[{chain}]"] and not cells,
                           f"chain {chain}: ends at {ports} after {len(order)} flops")
                 break
-            if not out.check(len(flops) == 1, f"chain {chain}: {len(flops)} scan inputs after {len(order)} flops, at {order[-1] if order else port_net}"):
+            if not out.check(len(cells) == 1, f"chain {chain}: {len(cells)} scan inputs after {len(order)} flops, at {order[-1] if order else port_net}"):
                 break
-            flop = flops[0][0]
-            if not out.check(flop not in on_chain, f"chain {chain}: {flop} already on chain {on_chain.get(flop)}"):
+            cell, pin = cells[0]
+            if not out.check(cell not in on_chain, f"chain {chain}: {cell} already on chain {on_chain.get(cell)}"):
                 break
-            on_chain[flop] = chain
-            order.append(flop)
-            step = through_buffers(net_of.get((flop, "QN")), "SI")
+            on_chain[cell] = chain
+            if pin == "D":
+                out.check(components[cell]["master"].startswith("DLL"),
+                          f"chain {chain}: latch {cell} ({components[cell]['master']}) is open while its clock is high")
+                latches.append(cell)
+                step = through_buffers(net_of.get((cell, "Q")), "SI")
+            else:
+                order.append(cell)
+                step = through_buffers(net_of.get((cell, "QN")), "SI")
         if not order:
             out.check(False, f"chain {chain}: empty")
             continue
-        clocks = {clock_port(flop) for flop in order}
+        clocks = {clock_port(cell) for cell in order + latches}
         out.check(clocks == {planned[chain]}, f"chain {chain}: clocks {sorted(map(str, clocks))}, {planned[chain]} planned")
         out.check(len(order) <= maximum, f"chain {chain}: {len(order)} flops, over {maximum}")
-        out.check(not under(order[-1], sync_paths), f"chain {chain}: ends on synchronizer flop {order[-1]}")
+        out.check(not first_stage(order[-1]), f"chain {chain}: ends on synchronizer first stage {order[-1]}")
         out.check(not any(under(flop, reset_paths) for flop in order), f"chain {chain}: holds a reset synchronizer flop")
-        out.note(f"chain {chain:2d} {planned[chain]:8s} {len(order):4d} flops")
+        out.note(f"chain {chain:2d} {planned[chain]:8s} {len(order):4d} flops {len(latches):3d} latches")
     missing = scan_flops - set(on_chain)
     out.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
     expected = balanced_split(domain_counts, chain_count)
@@ -416,9 +433,10 @@ def check_chains(layout, settings, masters, wrappers, out):
     # SCAN ENABLE TREE
     fanout = int(settings["scan_enable_fanout"])
     enable_net = layout["pins"]["scan_en"]["net"]
-    direct = [member for member in nets[enable_net] if member[0] != "PIN" and member[1] == "SE"]
+    direct = [member for member in nets[enable_net] if member[0] != "PIN" and member[1] == "SE"
+              and not spare(member[0])]
     out.check(not direct, f"scan_en drives {len(direct)} SE pins without a buffer")
-    widest = max((sum(1 for owner, pin in members if pin in ("SE", "A") and owner != "PIN")
+    widest = max((sum(1 for owner, pin in members if pin in ("SE", "A") and owner != "PIN" and not spare(owner))
                   for net, members in nets.items() if net.startswith("scan_en_tree")), default=0)
     out.check(0 < widest <= 2 * fanout, f"scan_en tree nets reach up to {widest} pins")
 
