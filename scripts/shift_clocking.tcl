@@ -24,11 +24,17 @@ foreach clock [all_clocks] {
 }
 
 # REGISTERS
+# Spare flops have their clock tied low and wait for a metal ECO, so they are left out.
 set registers 0
+set spares 0
 set unclocked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr registers
   set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
   if {$pin eq ""} { error "shift_clocking: register [$inst getName] ($master) has no CLK pin" }
@@ -43,9 +49,12 @@ close $table
 
 # The timer's own list of clock pins without any clock must hold nothing that was counted as clocked.
 set report [with_output_to_variable text { check_setup -verbose -no_clock }]
-set listed [regexp -all -line {^\s+\S+/CLK\s*$} $text]
+set listed 0
+foreach pin [regexp -all -inline -line {^\s+\S+/CLK\s*$} $text] {
+  if {![string match spare_* [string trim $pin]]} { incr listed }
+}
 puts "shift_clocking: $stage, [file tail $sdc_shift]: $registers registers, [llength $unclocked] not triggered by any clock,\
-  $listed listed by the timer without a clock"
+  $listed listed by the timer without a clock, $spares spare registers left out"
 if {$listed > [llength $unclocked]} {
   puts "shift_clocking: FAIL the timer lists $listed register pins without a clock, more than counted here"
   exit 1
