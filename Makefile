@@ -96,7 +96,8 @@ $(eval $(call layout_stage,pdn,pdn,$(STAGE_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,scan_swap,$(STAGE_DIR)/pdn.odb $(SYNTH_DIR)/wrappers.tsv))
 $(eval $(call layout_stage,global_place,global_place,$(STAGE_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(STAGE_DIR)/global_place.odb $(SYNTH_DIR)/wrappers.tsv))
-$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb flow/clock_gates.tcl flow/scan_order.tcl))
+$(eval $(call layout_stage,place,placed,$(STAGE_DIR)/scan_stitch.odb flow/clock_gates.tcl flow/scan_order.tcl \
+  flow/spares.tcl $(STAGE_DIR)/spare_sites.tsv))
 
 # CLOCK TREE TO FINAL DATABASE
 # The later stages also read their own settings and the skew schedule, and load both corners.
@@ -281,6 +282,7 @@ project-checks:
 	$(MAKE) --no-print-directory shift-clocking || status=1; \
 	$(MAKE) --no-print-directory lef-check || status=1; \
 	$(MAKE) --no-print-directory engine-gate || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	exit $$status
 
 # CI GATE
@@ -370,4 +372,5 @@ include tests/engine_gate/engine_gate.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/figures.mk
+include scripts/spares.mk
 include scripts/scan_hops.mk

@@ -32,6 +32,11 @@ source flow/scan_order.tcl
 order_scan_chains
 global_connect
 
+# SPARE CELLS
+source flow/spares.tcl
+insert_spares $::stage_dir/spare_sites.tsv
+global_connect
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
