@@ -128,9 +128,10 @@ proc name_clock_gates {} {
     set banks {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
-      set name [plain_name [[$iterm getInst] getName]]
+      # the database keeps the escapes of the registers' names, and the gate's name must keep them too
+      set name [[$iterm getInst] getName]
       regsub {\$_.*$} $name "" name
-      regsub {(\[[0-9]+\])+$} $name "" name
+      regsub {(\\\[[0-9]+\\\])+$} $name "" name
       dict incr banks $name
     }
     if {![dict size $banks]} continue
