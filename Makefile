@@ -283,6 +283,7 @@ project-checks:
 	$(MAKE) --no-print-directory lef-check || status=1; \
 	$(MAKE) --no-print-directory engine-gate || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory scan-hops HOPS_SPEF_DIR=$(SPEF_DIR) || status=1; \
 	exit $$status
 
 # CI GATE

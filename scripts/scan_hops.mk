@@ -9,6 +9,8 @@ HOPS_CHAINS ?= $(dir $(HOPS_DATABASE))scan_chains.rpt
 HOPS_MODE ?= shift
 HOPS_DIR := $(CHECK_DIR)/scan_hops$(if $(filter func,$(HOPS_MODE)),_func)
 HOPS_THREADS := 4
+# Release 1.1 had 1,568 hold buffers on its scan hops, the bar of release 1.3.
+HOPS_MAX_BUFFERS ?= 1568
 
 .PHONY: scan-hops
 scan-hops:
@@ -22,4 +24,5 @@ scan-hops:
 	  [ $$status -eq 0 ] && ! grep -q "^scan_hops: FAIL" $(HOPS_DIR)/$$corner.log || exit 1; \
 	done
 	python3 scripts/scan_hops.py --ff $(HOPS_DIR)/ff_hops.tsv --ss $(HOPS_DIR)/ss_hops.tsv \
-	  --branches $(HOPS_DIR)/ff_branches.tsv --out $(HOPS_DIR)/summary.txt
+	  --branches $(HOPS_DIR)/ff_branches.tsv --out $(HOPS_DIR)/summary.txt \
+	  $(if $(HOPS_MAX_BUFFERS),--max-buffers $(HOPS_MAX_BUFFERS))

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--ss", required=True, type=Path)
     parser.add_argument("--branches", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--max-buffers", type=int, help="hold buffers on the scan hops at most, at FF")
     args = parser.parse_args()
 
     corners = {"FF": read_hops(args.ff), "SS": read_hops(args.ss)}
@@ -196,6 +197,12 @@ def main():
     args.out.write_text("\n".join(lines))
     print("\n".join(lines))
     print(f"scan_hops: wrote {args.out}")
+    if args.max_buffers is not None:
+        buffers = int(sum(row["hold_buffers"] for row in corners["FF"]))
+        if buffers > args.max_buffers:
+            print(f"scan_hops: FAIL {buffers} hold buffers on the scan hops, over {args.max_buffers}")
+            return 1
+        print(f"scan_hops: PASS {buffers} hold buffers on the scan hops, at most {args.max_buffers}")
     return 0
 
 
