@@ -304,3 +304,89 @@ closes while its engine is idle. The cases below concern that revision.
        it can't be read.
      - ``make engine-gate`` from the clean checkout of the closing run, and
        ``ENGINE_GATE_FROZEN`` set to an unknown commit, which stops it
+
+Release 1.3 scan order and spares
+---------------------------------
+
+Release 1.3 orders the scan chains of both grades by clock branch, puts
+lockup latches at the branch switches and adds spare cells for metal-only
+ECOs. The plan of that revision was reviewed by reading and arithmetic, with
+nothing run, and the cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Every branch root stands beside the clock port, so flops on two
+       branches share only the root buffer, and the 5% derates take some
+       15 ps of hold at FF from a hop between them. Ordered by cluster in
+       location order, some 500 costly hops would remain.
+     - serious
+     - Chains go branch by branch and, within a branch, cluster by cluster.
+       Branch switches are counted, and each is fixed on its derated FF hold
+       slack in both modes.
+     - run 27 (release 1.2's hops by class), the branch switches and hold
+       buffers by class of the closing run (``make scan-hops``)
+   * - T2
+     - A don't-touch spare flop stops the tree builder.
+     - serious
+     - Combinational spares and tie cells are don't-touch; the spare flops
+       are not, and have no loads and a tied clock.
+     - the closing run of both grades through the tree with the spares in;
+       the spare table
+   * - T3
+     - A spare scan flop's tied-low test-enable net could pass for a leaf
+       of the ``scan_en`` tree, and a chain order that takes every scan
+       flop would stop on its tied clock or stitch it in.
+     - serious
+     - Spares carry the prefix ``spare_``, go in after the gates are cloned
+       and the chains ordered, and every scan, gate and test-enable query
+       leaves them out.
+     - ``make scan-shift`` (every gate enable at 0) and the chain check on
+       the layouts of both grades; the gating figures' gate count
+   * - T4
+     - A latch on a leaf that never stops costs about as much clock power
+       as a flop, and an added tree stage much more, against a power bar
+       without margin.
+     - serious
+     - The bar is release 1.2's standard-cell power plus 2%. Latches go
+       only where the launching cluster is gated, chains run so that
+       switches launch from gated clusters, and the tree is not changed.
+     - the sign-off's power check of both grades beside release 1.2's;
+       the latches by launching branch
+   * - T5
+     - The gating table gives 60.4% of the registers behind a gate and
+       61.2% of the register clock edges removed, which reads as if more
+       edges were removed than registers gated.
+     - minor, not a fault
+     - The share of edges counts each register at its clock's rate, and
+       the table now says so, with the figures of each clock.
+     - the gating table of the closing run
+   * - T6
+     - The plan's count of about forty clusters fits only a staggered grid.
+     - minor
+     - The 25 um rule stands. The sites are chosen to cover every row at
+       22.5 um, which gives 54 clusters on this floorplan, since the core's
+       edges and the macros need their own.
+     - ``make spare-check`` and the spare table and picture
+   * - T7
+     - The registers behind an engine gate span a whole engine on a tree of
+       many leaves, so they are not one cluster.
+     - minor
+     - A cluster is the registers on one leaf net. Where the leaf nets are
+       built later (the engines' and the ungated tree's), the location order
+       stands in for them.
+     - the cluster switches of ``make scan-hops`` in the closing run
+   * - T8
+     - Taken after the tree, the order would come after the last stage that
+       CI runs, so CI would check chains that do not ship.
+     - minor
+     - The order is taken in the place stage right after the gates are
+       cloned, so CI's chain check and equivalence see the chains that ship.
+     - CI's ``check_floorplan`` and ``equivalence`` on the placed database

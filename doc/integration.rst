@@ -567,6 +567,47 @@ of both modes are release 1.1's. What differs:
 
 Releases 1.0 and 1.1 rebuild from commit f1d28bb, not from later commits.
 
+Release 1.3
+-----------
+
+Release 1.3 orders the scan chains of both grades by clock branch and adds
+spare cells. Ports, pin positions, outline, macros and their placement, power
+grid, the 32 scan chains with their ports, the hand-off constraints of both
+modes and the view files are release 1.2's. What differs for the top:
+
+- The chains hold the same flops as far as a tester sees them (one clock
+  domain each, at most 800 flops, the same scan ports), but in another order,
+  and 53 lockup latches sit in them. A latch does not invert and adds no shift
+  cycle, so a chain's length in cycles is its flop count, as before. The
+  chain order ships as ``scan_order.tsv`` of the place stage; ATPG must read
+  the chains from the hand-off netlist, not from release 1.2's.
+- Hold buffers fall from about 10,000 to under 2,000 at each grade, so the
+  netlist is smaller. The latencies, power and view figures of the closing
+  run are in the tables above and in the run record of release 1.3.
+- Spare cells for metal-only ECOs stand in 54 clusters over the core (see
+  *Physical design*, section Spare cells).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A functional ECO after tape-out takes its gates from the nearest spare
+cluster, so that only metal and via masks change:
+
+- Pick spares of the needed functions within the cluster nearest the change
+  (every standard-cell row is within 25 um, x plus y, of a cluster). Each
+  cluster holds two inverters, a buffer, two NAND2 and two NOR2, one each of
+  AND2, OR2, XOR2, AOI21 and OAI21, a scan flop and a tie-high cell, all
+  RVT, and two tie-low cells that hold every spare input low.
+- Take each used spare's inputs off its cluster's ``spare_<k>_low`` net and
+  connect them, and its output, to the ECO's nets. A used spare flop needs
+  its clock from a leaf of the right clock tree, and its scan pins can stay
+  tied if it is to stay off the chains.
+- Reroute only the changed nets on the routed database, keep every other wire
+  and the cells where they are, and run the whole sign-off again.
+- ``make spare-check`` flags a spare whose output has a load, so after an
+  ECO the used spares must take a name without the ``spare_`` prefix or the
+  check must list them.
+
 Speed grade avtp_vdec_1ghz
 --------------------------
 

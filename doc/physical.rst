@@ -381,10 +381,60 @@ from the placed design. ppi therefore has one chain of 662 flops and the core
 
 Within a domain the flops are cut into groups of equal count by halving the
 longer side of their bounding box in turn, and the groups are numbered west to
-east. Each group is ordered in columns, up the first and down the next, so that
-a chain starts and ends near the south edge where its ports are. A chain never
-ends on a ``sync_cell`` flop: the last such flop is moved ahead of a plain one.
-``SDFH`` has only QN, so every hop inverts, and the tester must expect it.
+east. Each group becomes a chain, first stitched in columns so that the
+placement sees its wires. ``SDFH`` has only QN, so every hop inverts, and the
+tester must expect it.
+
+Chain order by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every branch of the clock tree has its root beside the clock port (see *Clock
+gates*), so two flops on different branches share only the root buffer. A scan
+hop between them has no logic to absorb the difference, and the 5% derates on
+the 140 ps or so of clock path that the two do not share take about 13 ps of
+hold at FF (run 27). Release 1.2 stitched by location before the gates were
+cloned and had 2,267 such hops at 850 MHz, with 3,551 hold buffers on them.
+
+The place stage therefore orders each chain again right after the gates are
+cloned, so that CI's chain check and equivalence see the chains that ship.
+A chain keeps its flops and takes them branch by branch in this order: the
+inferred gates of the clock port, for each engine its inferred gates and then
+its own tree, the ``ptp_time_ns`` port registers, and the ungated tree last.
+Within a gate branch the clusters (the registers of one gate) follow each
+other nearest first, and within the engines' and the ungated tree, whose leaf
+nets the tree builder makes later, a column order by location stands in for
+the leaves. A chain still never ends on a ``sync_cell`` flop.
+
+Each branch switch that launches from a gated cluster gets a lockup latch
+(``DLLx1``, transparent while its clock is low, named ``scan_lockup_<chain>_<n>``)
+on the launching flop's own clock net, placed beside it. The latch holds the
+launched bit through the clock's high phase (5 ns in shift, 588 ps at 850 MHz
+and 500 ps at 1 GHz in functional mode), which covers any skew of this tree.
+With the ungated tree last, only the switch from the port registers launches
+from an ungated branch, and it takes hold buffers, because a latch on a leaf
+that never stops costs about as much clock power as a flop. The chains'
+order is written to ``scan_order.tsv`` in the stage folder.
+
+.. list-table:: Branch switches and latches, place stage of both grades
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz
+     - 1 GHz
+   * - branch switches
+     - 54
+     - 54
+   * - lockup latches
+     - 53
+     - 53
+   * - switches with hold buffers (from the port registers)
+     - 1
+     - 1
+
+The shift ECO repairs the hops at the functional margin (8 ps over the 8 ps
+of uncertainty). Only the chains' first flops take 20 ps of hold uncertainty
+there, because the sign-off read scan inputs into gated branches up to 12 ps
+worse at FF than the router's timer.
 
 ``scan_en`` reaches every SE pin and clock-gate test enable through a buffer
 tree: the sinks are split by location into clusters of at most 24, each with a
@@ -396,6 +446,44 @@ At the first synthesis the design has 19,621 scan flops, more than the
 set at the first synthesis, so we raised it to 32 (25,600 flops), which
 leaves every chain under 700 flops with room for the flops that repair and
 later RTL changes add.
+
+Spare cells
+-----------
+
+Spare cells let a metal-only ECO change the logic without a new base layer.
+They stand in clusters on a grid over the standard-cell area, so that every
+point of every standard-cell row lies within 25 um (x plus y) of a cluster's
+centroid. ``scripts/spare_sites.py`` chooses the sites from the floorplan's
+rows and macros: a staggered grid at a design radius of 22.5 um, moved clear of
+the macros, and thinned to the fewest sites that still cover every row. The
+2.5 um left over takes the legalization, which moved the cells by at most
+1.1 um. On this floorplan the core's edges and the macro channels need sites
+of their own, so the grid has 54 clusters rather than the 35 that a staggered
+grid gives on open area.
+
+Every cluster holds the same mix, which covers a typical functional ECO:
+inverters and a buffer, two-input NAND, NOR, AND, OR and XOR, AOI21 and OAI21,
+one scan flop and two tie-low cells. Every spare input is tied low through the
+cluster's tie cells (``spare_<k>_low``), outputs are left open, and the spare
+flop's clock, data, scan input and scan enable are tied, so it is off the
+chains and out of the tree. The cells are named ``spare_<k>_<kind>_<n>``,
+and every query that collects scan flops, clock gates or test-enable nets
+leaves that prefix out. They go in in the place stage after the gates are
+cloned and the chains ordered, before repair and the tree. The combinational
+spares and the tie cells are don't-touch; the spare flops are not, because a
+don't-touch flop stops the tree builder, and with no load repair leaves them
+alone.
+
+``make spare-check`` fails when a row lies more than 25 um from a cluster,
+when a spare input is not on a tie-low net, when a spare output has a load or
+when a spare flop is clocked or on a chain. It runs in the project checks of
+``make signoff`` and was seen to fail with ``SPARE_DROP_CLUSTER=29`` (a row
+41.9 um from the nearest cluster) and with ``SPARE_UNTIE`` on one pin.
+
+.. include:: generated/spares.rst
+
+.. image:: generated/spares.png
+   :width: 60%
 
 Constraints
 -----------

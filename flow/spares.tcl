@@ -11,6 +11,7 @@ set spare_mix {
   aoi21 AOI21x1_ASAP7_75t_R  1
   oai21 OAI21x1_ASAP7_75t_R  1
   flop  SDFHx1_ASAP7_75t_R   1
+  tiehi TIEHIx1_ASAP7_75t_R  1
 }
 set spare_tie_master TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 24          ;# inputs per tie cell at most
