@@ -463,7 +463,7 @@ grid gives on open area.
 
 Every cluster holds the same mix, which covers a typical functional ECO:
 inverters and a buffer, two-input NAND, NOR, AND, OR and XOR, AOI21 and OAI21,
-one scan flop and two tie-low cells. Every spare input is tied low through the
+one scan flop, a tie-high cell and two tie-low cells. Every spare input is tied low through the
 cluster's tie cells (``spare_<k>_low``), outputs are left open, and the spare
 flop's clock, data, scan input and scan enable are tied, so it is off the
 chains and out of the tree. The cells are named ``spare_<k>_<kind>_<n>``,
