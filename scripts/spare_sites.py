@@ -131,14 +131,22 @@ def relax(sites, samples, spans):
     sites = list(dict.fromkeys(sites))
     for _ in range(40):
         owner = distances(samples, sites).argmin(axis=1)
+        u_all, v_all = samples[:, 0] + samples[:, 1], samples[:, 0] - samples[:, 1]
+        counts = np.bincount(owner, minlength=len(sites))
+        extremes = []
+        for values in (u_all, v_all):
+            low = np.full(len(sites), np.inf, dtype=values.dtype)
+            high = np.full(len(sites), -np.inf, dtype=values.dtype)
+            np.minimum.at(low, owner, values)
+            np.maximum.at(high, owner, values)
+            extremes.append((low, high))
         moved = []
         for index, site in enumerate(sites):
-            points = samples[owner == index]
-            if not len(points):
+            if not counts[index]:
                 moved.append(site)
                 continue
-            u, v = points[:, 0] + points[:, 1], points[:, 0] - points[:, 1]
-            u_mid, v_mid = (u.min() + u.max()) / 2, (v.min() + v.max()) / 2
+            (u_low, u_high), (v_low, v_high) = extremes
+            u_mid, v_mid = (u_low[index] + u_high[index]) / 2, (v_low[index] + v_high[index]) / 2
             moved.append(snap(((u_mid + v_mid) / 2, (u_mid - v_mid) / 2), spans))
         moved = list(dict.fromkeys(moved))
         if moved == sites:
@@ -159,8 +167,15 @@ def settle(sites, samples, spans, radius):
         order = np.argsort(table, axis=1)[:, :2]
         first = np.take_along_axis(table, order[:, :1], axis=1)[:, 0]
         second = np.take_along_axis(table, order[:, 1:2], axis=1)[:, 0]
-        without = np.array([max(np.max(first[order[:, 0] != index], initial=0.0),
-                                np.max(second[order[:, 0] == index], initial=0.0)) for index in range(len(sites))])
+        # worst distance with one cluster gone: its own points fall to their second nearest
+        owned_first = np.zeros(len(sites), dtype=first.dtype)
+        owned_second = np.zeros(len(sites), dtype=second.dtype)
+        np.maximum.at(owned_first, order[:, 0], first)
+        np.maximum.at(owned_second, order[:, 0], second)
+        ranked = np.argsort(owned_first)
+        others = np.where(np.arange(len(sites)) == ranked[-1],
+                          owned_first[ranked[-2]] if len(sites) > 1 else 0.0, owned_first[ranked[-1]])
+        without = np.maximum(others, owned_second)
         drop = int(np.argmin(without))
         fewer, fewer_worst = relax(sites[:drop] + sites[drop + 1:], samples, spans)
         if fewer_worst > radius:
