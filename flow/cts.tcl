@@ -53,6 +53,24 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing \
   -clk_nets [concat {core_clk rx_clk ppi_clk apb_clk} [lmap net [dict keys $branches] { $net getName }]]
 set ::clock_tree_built 1
+
+# LOCKUP LATCHES ON THEIR FLOPS' LEAVES
+# A latch behind an engine gate was a sink of the gate's net, and the tree builder hangs it on the leaf nearest
+# to it, which need not be the leaf of the flop that launches into it. It goes back to that flop's own leaf.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set launch [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$launch eq "NULL" || [[$launch getMTerm] getName] ne "QN"} { error "cts: [$inst getName] is not driven by a flop" }
+  set leaf [[[$launch getInst] findITerm CLK] getNet]
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq $leaf} continue
+  $clock disconnect
+  $clock connect $leaf
+  incr moved
+}
+puts "cts: $moved lockup latches moved to their launching flops' leaves"
+
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
