@@ -1,29 +1,29 @@
 name,figure,value
 avtp_vdec,bench_sustained_mpixel_s,721.9
-avtp_vdec,cell_area_um2,13212.4
+avtp_vdec,cell_area_um2,12643.4
 avtp_vdec,core_area_um2,40590.7
 avtp_vdec,die_area_um2,42354.3
 avtp_vdec,excepted_endpoints,33388
 avtp_vdec,exceptions,11
-avtp_vdec,hold_slack_ns,0.01922
+avtp_vdec,hold_slack_ns,0.009795
 avtp_vdec,max_delays_ns,20.2432
 avtp_vdec,period_ns,1.1765
-avtp_vdec,power_mw,49.9841
-avtp_vdec,setup_slack_ns,0.15236
+avtp_vdec,power_mw,50.0159
+avtp_vdec,setup_slack_ns,0.155536
 avtp_vdec,synth_cells,67587
-avtp_vdec,timed_endpoints,82460
-avtp_vdec,wire_length_um,580924
+avtp_vdec,timed_endpoints,82566
+avtp_vdec,wire_length_um,594973
 avtp_vdec_1ghz,bench_sustained_mpixel_s,721.9
-avtp_vdec_1ghz,cell_area_um2,13318
+avtp_vdec_1ghz,cell_area_um2,12813.1
 avtp_vdec_1ghz,core_area_um2,40590.7
 avtp_vdec_1ghz,die_area_um2,42354.3
 avtp_vdec_1ghz,excepted_endpoints,33388
 avtp_vdec_1ghz,exceptions,11
-avtp_vdec_1ghz,hold_slack_ns,0.018403
+avtp_vdec_1ghz,hold_slack_ns,0.009949
 avtp_vdec_1ghz,max_delays_ns,20.0667
 avtp_vdec_1ghz,period_ns,1
-avtp_vdec_1ghz,power_mw,54.7035
-avtp_vdec_1ghz,setup_slack_ns,0.086309
+avtp_vdec_1ghz,power_mw,54.687
+avtp_vdec_1ghz,setup_slack_ns,0.059379
 avtp_vdec_1ghz,synth_cells,67962
 avtp_vdec_1ghz,timed_endpoints,82592
-avtp_vdec_1ghz,wire_length_um,582910
+avtp_vdec_1ghz,wire_length_um,581691
