@@ -246,11 +246,10 @@ lef-check:
 	  $(if $(LEF_MOVE_PIN),--move-pin '$(LEF_MOVE_PIN)')
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks of the clock schedule, hold buffers, SLVT share and
-# outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the
-# clock gating figures, the clocking of every register in the flow's shift timing and the abstract.
-# outline, which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs and
-# the proofs of the engines' clock gates.
+# The whole sign-off, then the project's own checks: the clock schedule, hold buffers, SLVT share and outline,
+# which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the clock gating
+# figures, the clocking of every register in the flow's shift timing, the abstract, the proofs of the engines'
+# clock gates, the spare cells and the hold buffers on the scan hops.
 SIGNOFF_DIR := $(SIGNOFF_ROOT)/full
 SIGNOFF_CHECK_DIR := $(BUILD)/checks
 SIGNOFF_FLAGS ?=

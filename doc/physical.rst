@@ -649,13 +649,19 @@ are followed on the wires to the flop they feed.
 
 .. include:: generated/hold_buffers.rst
 
-Most hold buffers sit on the scan hops, where a QN drives the next SI with no
-logic between them. The timer checks hold at SI in functional mode too, so the
-hold repair of the functional stages pads these hops as well as the shift ECO
-does. The next group are the input ports, whose minimum input delay of 0
-counts from the mean clock arrival, so a register that is clocked later than
-the mean needs its input delayed by the difference. No buffer is at a macro
-input, since the early macro clocks of the skew schedule cover hold there.
+The timer checks hold at SI in functional mode too, so the hold repair of the
+functional stages pads the scan hops as well as the shift ECO does. In release
+1.2 they held 9,052 of the 9,992 buffers at 850 MHz, most on hops between
+clock branches (run 27). With the chains ordered by branch (section Scan),
+the scan class holds some 650 buffers at each grade, mostly on hops between
+two leaves of one gate branch and at the scan inputs. The largest group is now
+inside ``core_clk``, at the reassembly buffer's registers behind the early
+SRAM clocks of the skew schedule, and then the input ports, whose minimum
+input delay of 0 counts from the mean clock arrival, so a register that is
+clocked later than the mean needs its input delayed by the difference.
+``make scan-hops`` splits the scan class by hop (same leaf, same branch,
+other branch, scan inputs) on the sign-off's parasitics, and fails above
+release 1.1's 1,568 buffers on the hops.
 
 Project checks
 --------------
@@ -686,8 +692,14 @@ target when over its limit.
      - 28%
      - ``scripts/check_cells.py``
    * - hold-buffer area over the standard-cell area
-     - 8%
+     - 2%
      - ``scripts/check_cells.py``
+   * - hold buffers on the scan hops at FF
+     - 1,568
+     - ``scripts/scan_hops.tcl``, ``scripts/scan_hops.py``
+   * - spare clusters: every row within reach, inputs tied, outputs open
+     - 25 um, x plus y
+     - ``scripts/check_spares.py``
    * - core outline against the floorplan's least sizes, aspect
      - 190.08 x 178.2 um, 1.3
      - ``scripts/check_cells.py``
