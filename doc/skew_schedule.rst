@@ -139,6 +139,13 @@ How the flow builds it
   section Clock gates).
 - The four trees (``core_clk``, ``rx_clk``, ``ppi_clk``, ``apb_clk``) are
   built from their ports, ``core_clk`` from the middle of the south edge.
+- From release 1.3 the 53 scan lockup latches are sinks of the tree too. Each
+  latch behind an inferred gate sits on the gate's own net, which has no tree
+  below it. A latch behind an engine gate is a sink of the engine's tree, and
+  the tree builder hangs it on the nearest leaf, so the stage moves it back
+  to the leaf of the flop that launches into it (10 latches at each grade).
+  The latches are level-sensitive and stay out of the base group. The spare
+  flops have their clocks tied and are no sinks.
 - Each macro gets a buffer beside its clock pin. The stage tries the tree
   nets of the macro's own root (``core_clk`` or its engine's clock gate),
   measures the latency at the pin with each, and keeps the nearest to the
