@@ -19,23 +19,8 @@ estimate_parasitics -placement
 set setup_log [with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }]
-# The spare flops' clocks are tied by design, so an unclocked pin fails only where it is not a spare's.
-set warning ""
-set listed {}
-foreach line [concat [split $setup_text "\n"] [list "Warning: end"]] {
-  if {[string match Warning* $line]} {
-    if {[string match "*unclocked register/latch pins*" $warning]} {
-      set others [lsearch -all -inline -not -glob $listed spare_*]
-      if {![llength $listed] || [llength $others]} { lappend failures "timing: $warning [lrange $others 0 4]" }
-    } elseif {$warning ne ""} {
-      lappend failures "timing: $warning"
-    }
-    set warning [expr {$line eq "Warning: end" ? "" : $line}]
-    set listed {}
-  } elseif {[string trim $line] ne ""} {
-    lappend listed [string trim $line]
-  }
-}
+source flow/setup_warnings.tcl
+lappend failures {*}[setup_warnings $setup_text]
 
 # Each crossing bound of the SDC must cover some path, or it bounds nothing.
 set crossing_file [open constraints/avtp_vdec.crossings.sdc]

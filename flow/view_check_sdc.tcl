@@ -35,9 +35,8 @@ foreach line [split $read_text "\n"] {
 set setup_log [with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }]
-foreach line [split $setup_text "\n"] {
-  if {[string match Warning* $line]} { lappend failures "timing: $line" }
-}
+source flow/setup_warnings.tcl
+lappend failures {*}[setup_warnings $setup_text]
 
 # PORT GROUPS AGAINST THE PROJECT'S CONSTRAINTS
 source flow/view_groups.tcl
