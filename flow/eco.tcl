@@ -52,6 +52,16 @@ set_max_transition $eco_max_slew [current_design]
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
   -hold_args [list -max_buffer_percent $hold_max_buffer_percent] -skip_antennas
+# SCAN ENABLE TREES
+# Both modes hold scan_en and scan_mode constant, so the timer takes no slew on their buffer trees, while the
+# sign-off checks it there (a 1 GHz net of 120 um read 345 ps). With the case taken off, a round of limit
+# repair sees those nets; where none is over its limit it changes nothing.
+set held [get_ports {scan_en scan_mode}]
+unset_case_analysis $held
+repair_routed_timing -setup_margin 0 -skip_hold \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] -skip_antennas
+set_case_analysis 0 $held
+
 set open_count [check_wiring]
 puts "eco: $open_count wiring faults"
 
