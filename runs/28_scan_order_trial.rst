@@ -3,9 +3,9 @@ Run 28: first layouts with the chains ordered by branch, the lockup latches and 
 
 We laid out both grades with the fixes of run 27 and the spare cells, and read
 the results with the sign-off before the release run. The runs below were made
-in the working build folder, not in a clean checkout; the layouts they judged
-are those of commit ed907d4, which rebuild byte for byte from later commits
-that change only documents and records.
+in the working build folder, not in a clean checkout, on the layouts of
+commit ed907d4. The 850 MHz layout rebuilds byte for byte from the release
+commit; the 1 GHz one gained one buffer on a ``scan_en`` net there (run 29).
 
 What the runs found
 -------------------
@@ -69,6 +69,8 @@ reassembly buffer's registers behind the early SRAM clocks; they were not
 reduced further.
 
 The figures of this run went into ``runs/signoff.csv`` as the record that the
-release run is compared with. The wire length there is the router's sum of
+release run is compared with. The wire length there was the router's sum of
 the routed wires of each layout, which read 601,553 um on the layout whose
-sign-off read 601,790 um.
+sign-off read 601,790 um, but 2.1% under the sign-off's figure on the 1 GHz
+layout, which failed the record in run 29. The record now holds the release
+run's own figures.

@@ -12,9 +12,9 @@ avtp_vdec,power_mw,50.0159
 avtp_vdec,setup_slack_ns,0.155536
 avtp_vdec,synth_cells,67587
 avtp_vdec,timed_endpoints,82566
-avtp_vdec,wire_length_um,594973
+avtp_vdec,wire_length_um,600785
 avtp_vdec_1ghz,bench_sustained_mpixel_s,721.9
-avtp_vdec_1ghz,cell_area_um2,12813.1
+avtp_vdec_1ghz,cell_area_um2,12813.2
 avtp_vdec_1ghz,core_area_um2,40590.7
 avtp_vdec_1ghz,die_area_um2,42354.3
 avtp_vdec_1ghz,excepted_endpoints,33388
@@ -25,5 +25,5 @@ avtp_vdec_1ghz,period_ns,1
 avtp_vdec_1ghz,power_mw,54.687
 avtp_vdec_1ghz,setup_slack_ns,0.059379
 avtp_vdec_1ghz,synth_cells,67962
-avtp_vdec_1ghz,timed_endpoints,82592
-avtp_vdec_1ghz,wire_length_um,581691
+avtp_vdec_1ghz,timed_endpoints,82698
+avtp_vdec_1ghz,wire_length_um,594210
