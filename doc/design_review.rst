@@ -332,13 +332,13 @@ nothing run, and the cases below were found.
        Branch switches are counted, and each is fixed on its derated FF hold
        slack in both modes.
      - run 27 (release 1.2's hops by class), the branch switches and hold
-       buffers by class of the closing run (``make scan-hops``)
+       buffers by class of run 29 (``make scan-hops``)
    * - T2
      - A don't-touch spare flop stops the tree builder.
      - serious
      - Combinational spares and tie cells are don't-touch; the spare flops
        are not, and have no loads and a tied clock.
-     - the closing run of both grades through the tree with the spares in;
+     - run 29 at both grades through the tree with the spares in;
        the spare table
    * - T3
      - A spare scan flop's tied-low test-enable net could pass for a leaf
@@ -367,7 +367,7 @@ nothing run, and the cases below were found.
      - minor, not a fault
      - The share of edges counts each register at its clock's rate, and
        the table now says so, with the figures of each clock.
-     - the gating table of the closing run
+     - the gating table of run 29
    * - T6
      - The plan's count of about forty clusters fits only a staggered grid.
      - minor
@@ -382,7 +382,7 @@ nothing run, and the cases below were found.
      - A cluster is the registers on one leaf net. Where the leaf nets are
        built later (the engines' and the ungated tree's), the location order
        stands in for them.
-     - the cluster switches of ``make scan-hops`` in the closing run
+     - the cluster switches of ``make scan-hops`` in run 29
    * - T8
      - Taken after the tree, the order would come after the last stage that
        CI runs, so CI would check chains that do not ship.

@@ -581,9 +581,33 @@ modes and the view files are release 1.2's. What differs for the top:
   cycle, so a chain's length in cycles is its flop count, as before. The
   chain order ships as ``scan_order.tsv`` of the place stage; ATPG must read
   the chains from the hand-off netlist, not from release 1.2's.
-- Hold buffers fall from about 10,000 to under 2,000 at each grade, so the
-  netlist is smaller. The latencies, power and view figures of the closing
-  run are in the tables above and in the run record of release 1.3.
+- Hold buffers fall from about 10,000 to 1,517 at 850 MHz and 2,525 at
+  1 GHz, so the netlist is smaller.
+- The figures that the top balances and budgets to move by a few ps (run 29,
+  release 1.2's in brackets):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - 850 MHz
+       - 1 GHz
+     * - ``core_clk`` latency at the port registers, SS
+       - 266.8 ps (267.0)
+       - 261.6 ps (260.1)
+     * - the same at FF
+       - 162.4 ps (161.2)
+       - 158.1 ps (151.1)
+     * - standard-cell power on the workload
+       - 13.15 mW (13.12)
+       - 15.01 mW (15.03)
+     * - macro power on the workload
+       - 36.87 mW (36.87)
+       - 39.68 mW (39.68)
+
+- The views keep their names, scripts and checks, and were built and checked
+  again from the release 1.3 layouts (run 29). Their check of the written SDC
+  passes the spare flops, whose clocks are tied.
 - Spare cells for metal-only ECOs stand in 54 clusters over the core (see
   *Physical design*, section Spare cells).
 

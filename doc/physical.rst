@@ -415,21 +415,27 @@ from an ungated branch, and it takes hold buffers, because a latch on a leaf
 that never stops costs about as much clock power as a flop. The chains'
 order is written to ``scan_order.tsv`` in the stage folder.
 
-.. list-table:: Branch switches and latches, place stage of both grades
+.. list-table:: Chains of release 1.3 (run 29, ``make scan-hops``)
    :header-rows: 1
 
    * - figure
      - 850 MHz
      - 1 GHz
    * - branch switches
-     - 54
-     - 54
+     - 54 (release 1.2: 2,267)
+     - 54 (2,130)
+   * - cluster switches
+     - 5,124 (11,252)
+     - 4,682 (10,993)
    * - lockup latches
-     - 53
-     - 53
-   * - switches with hold buffers (from the port registers)
-     - 1
-     - 1
+     - 53, 11.7 um2
+     - 53, 11.7 um2
+   * - hold buffers on the switch from the port registers
+     - 2
+     - 0
+   * - hold buffers on all scan hops at FF
+     - 643 (9,052)
+     - 672 (9,096)
 
 The shift ECO repairs the hops at the functional margin (8 ps over the 8 ps
 of uncertainty). Only the chains' first flops take 20 ps of hold uncertainty

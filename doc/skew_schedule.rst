@@ -113,16 +113,16 @@ counted from the base group's mean at the same corner.
 
 The schedule binds at SS only. The FF target is the FF base mean plus the
 same offset, and the distance to it shows how much of the offset is lost at
-FF. On this layout the base mean at FF is 0.62 of that at SS, and the macro
-offsets are 0.60 to 0.65 of theirs. That is more than the 0.56 assumed in the
-derivation above, so the macros keep a little more of their early clock at FF
-than planned.
+FF. On the layout of run 29 the base mean at FF is 0.61 of that at SS, and
+the macro offsets are 0.56 to 0.67 of theirs. That is at or above the 0.56
+assumed in the derivation above, so the macros keep at least as much of their
+early clock at FF as planned.
 
 .. include:: generated/skew_schedule.rst
 
-The figures agree with the record of run 10, whose layout this is: the sram
-group at -102.2 to -111.9 ps, the line group at -74.4 to -75.1 ps, and the
-base group at 271.5 to 305.7 ps with a skew of 34.2 ps.
+The tables are those of release 1.3 (run 29), whose project checks read the
+sram group at -98.2 to -108.0 ps, the line group at -80.3 to -89.9 ps, and the
+base group at 280.5 to 313.2 ps (mean 296.3 ps) with a skew of 32.7 ps.
 
 How the flow builds it
 ----------------------
@@ -194,10 +194,10 @@ release 1.0's, for these reasons at 1.000 ns:
 
 The placed and routed grade confirmed the offsets: with them, the tree and
 its trimming landed every macro within tolerance, and no hold buffer sits at a
-macro input (run 18). The figures of the grade's closing run are:
+macro input (run 18). The figures of release 1.3 at 1 GHz (run 29) are:
 
 .. include:: generated/avtp_vdec_1ghz/skew_schedule.rst
 
-The base group's mean stays within 1 ps of release 1.0's at SS (the mean at
-the 32 port registers is 267.7 ps in run 18, against 268.4 ps), since the
-tree settings, the outline and the register placement regions are the same.
+The mean latency at the 32 port registers is 261.6 ps at SS in run 29,
+within the 15 ps tolerance of release 1.0's 268.4 ps, with the port registers
+on a branch of their own since release 1.2.
