@@ -140,6 +140,16 @@ tables and ``view-rehearsal: PASS``, the model reading hold at
 ``ppi_tx_ready_hs`` up to 16.95 ps and APB input setup up to 68.81 ps better
 than flat. Both rehearsals clock the top at this run's latency table.
 
+Checks seen to fail
+-------------------
+
+On the 850 MHz release layout, ``make spare-check SPARE_DROP_CLUSTER=29``
+failed (a row point 41.84 um from the nearest cluster), ``make scan-shift
+SCAN_TIE_LATCH=first`` failed (``scan_lockup_0_0`` clocked from ``1'b1``,
+chain 0 wrong in 709 of 1,406 cycles), and ``make scan-hops`` with
+``HOPS_MAX_BUFFERS=100`` failed on the trial layout of run 28 (643 buffers
+over 100).
+
 What was not run or stays open
 ------------------------------
 
