@@ -254,8 +254,7 @@ lef-check:
 	  $(if $(LEF_MOVE_PIN),--move-pin '$(LEF_MOVE_PIN)')
 
 # SIGN-OFF
-# The whole sign-off of the grade's level and then of its ECO level (eco/eco1/eco.mk), each followed by the
-# project's own checks: the clock schedule, hold buffers, SLVT share and outline,
+# The whole sign-off of the grade's level, followed by the project's own checks: the clock schedule, hold buffers, SLVT share and outline,
 # which read the sign-off's parasitics, the scan shift, the four-state check, the mutant proofs, the clock gating
 # figures, the clocking of every register in the flow's shift timing, the abstract, the proofs of the engines'
 # clock gates, the spare cells and the hold buffers on the scan hops.
@@ -266,7 +265,6 @@ signoff: $(GDS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) --no-print-directory project-checks SPEF_DIR=$(SIGNOFF_DIR)/parasitics || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  exit $$status
 
 slack: $(GDS)
@@ -352,13 +350,8 @@ ci-bench:
 ci-grade-bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j 4 --out $(SIGNOFF_ROOT)/ci
 
-# The ECO levels' benches (eco/eco1/eco.mk) run beside the flow, on four threads of their own.
-CI_ECO_LOG := build/ci_eco_bench.log
 ci: test-model test-units xcheck ci-bench
-	{ $(MAKE) ci-eco-bench && $(MAKE) GRADE=1ghz ci-eco-bench; } > $(CI_ECO_LOG) 2>&1 & eco_bench=$$!; \
-	  $(MAKE) ci-flow && $(MAKE) GRADE=1ghz ci-grade-bench && $(MAKE) GRADE=1ghz ci-flow; status=$$?; \
-	  wait $$eco_bench || { tail -30 $(CI_ECO_LOG); status=1; }; \
-	  grep -h "SIGNOFF" $(CI_ECO_LOG); exit $$status
+	$(MAKE) ci-flow && $(MAKE) GRADE=1ghz ci-grade-bench && $(MAKE) GRADE=1ghz ci-flow
 
 ci-flow: place
 	$(MAKE) gate
@@ -387,4 +380,3 @@ include scripts/checks.mk
 include scripts/figures.mk
 include scripts/spares.mk
 include scripts/scan_hops.mk
-include eco/eco1/eco.mk

@@ -233,13 +233,13 @@ module tb_apb;
     #1;
     apb_rst_n = 1'b1;
     access(12'h000, 1'b0, '0, value, error);
-    if (value !== 32'h17220102 || error) fail($sformatf("first access read %08h", value));
+    if (value !== 32'h17220202 || error) fail($sformatf("first access read %08h", value));
     $display("first access after reset: %0d wait cycles", wait_cycles);
     access(12'h000, 1'b0, '0, value, error);
     if (wait_cycles != 0) fail("wait cycles after the reset");
 
     // RESET VALUES
-    check_register(12'h000, 32'h17220102);
+    check_register(12'h000, 32'h17220202);
     check_register(12'h004, 32'h0);
     check_register(12'h008, 32'h7);
     check_register(12'h00C, 32'h0);
@@ -265,13 +265,13 @@ module tb_apb;
       check_register(config_registers[i].address, random_value & config_registers[i].mask);
     end
     write_register(12'h000, 32'h0, 1'b0);
-    check_register(12'h000, 32'h17220102);
+    check_register(12'h000, 32'h17220202);
     write_register(12'h008, 32'hFFFFFFFF, 1'b0);
     check_register(12'h008, 32'h7);
     write_register(12'h0FC, 32'hFFFFFFFF, 1'b0);
     check_register(12'h0FC, 32'h0);
     write_register(12'h010, 32'hFFFFFFFF, 1'b0);
-    check_register(12'h010, 32'h7F);
+    check_register(12'h010, 32'hFF);
     write_register(12'h010, 32'h0, 1'b0);
     write_register(12'h040, 32'h01234567, 1'b0);
     write_register(12'h044, 32'h89ABCDEF, 1'b0);
@@ -336,7 +336,7 @@ module tb_apb;
     write_register(12'h004, 32'h1, 1'b1);
     check_register(12'h018, 32'd960);
     check_register(12'h048, random_value);
-    write_register(12'h00C, 32'h7F, 1'b0);
+    write_register(12'h00C, 32'hFF, 1'b0);
     write_register(12'h004, 32'h0, 1'b0);
     check_register(12'h004, 32'h0);
     write_register(12'h018, 32'd300, 1'b1);
@@ -349,7 +349,7 @@ module tb_apb;
     ppi_stopped = 1'b1;
     repeat (20) @(posedge apb_clk);
     check_register(12'h008, 32'h7);
-    check_register(12'h00C, 32'h10);
+    check_register(12'h00C, 32'h90);              // stopped, and the refused writes
     write_register(12'h018, 32'd300, 1'b0);
     check_register(12'h018, 32'd300);
     write_register(12'h018, 32'd960, 1'b0);
@@ -367,9 +367,9 @@ module tb_apb;
     $display("config_error checked");
 
     // INTERRUPTS
-    write_register(12'h00C, 32'h7F, 1'b0);
+    write_register(12'h00C, 32'hFF, 1'b0);
     check_register(12'h00C, 32'h0);
-    write_register(12'h010, 32'h7F, 1'b0);
+    write_register(12'h010, 32'hFF, 1'b0);
     if (irq) fail("irq without status");
     @(negedge apb_clk);
     core_irq_events = 5'b00100;
@@ -381,7 +381,7 @@ module tb_apb;
     write_register(12'h010, 32'h77, 1'b0);
     repeat (2) @(posedge apb_clk);
     if (irq) fail("irq with the bit disabled");
-    write_register(12'h010, 32'h7F, 1'b0);
+    write_register(12'h010, 32'hFF, 1'b0);
     write_register(12'h00C, 32'h08, 1'b0);
     check_register(12'h00C, 32'h0);
     repeat (2) @(posedge apb_clk);
@@ -391,7 +391,7 @@ module tb_apb;
     @(negedge apb_clk);
     paddr = 12'h00C;
     pwrite = 1'b1;
-    pwdata = 32'h7F;
+    pwdata = 32'hFF;
     psel = 1'b1;
     @(negedge apb_clk);
     penable = 1'b1;
@@ -446,7 +446,7 @@ module tb_apb;
 
     // APB RESET DISABLES AND RESTORES THE RESET VALUES
     write_register(12'h004, 32'h1, 1'b0);
-    write_register(12'h010, 32'h7F, 1'b0);
+    write_register(12'h010, 32'hFF, 1'b0);
     @(negedge apb_clk);
     apb_rst_n = 1'b0;
     repeat (2) @(posedge apb_clk);
