@@ -11,6 +11,7 @@ LOCK_STEPS = 4
 STEP_LIMIT = 4096 << 8
 LOCK_LIMIT = 256 << 8
 MAX_PAYLOAD = 4096
+PERIOD_MAX = 0xFFFFFF
 
 FREE, FILLING, COMPLETE, RELEASED = range(4)
 
@@ -112,7 +113,7 @@ class MediaClock:
             self.lock = self.lock + 1 if abs(error) < LOCK_LIMIT else 0
         else:
             self.due = predicted + (error >> 2)
-        self.period += error >> 4
+        self.period = min(max(self.period + (error >> 4), 0), PERIOD_MAX)
 
     @property
     def due_ns(self):
@@ -287,7 +288,8 @@ class Model:
             return
 
         if not stream.synced:
-            if fields["row"] != 0:
+            # A row 0 fragment synchronizes only while its presentation time is still ahead at its end word.
+            if fields["row"] != 0 or time >= fields["timestamp"]:
                 self.counters["window"] += 1
                 return
             stream.synced = True

@@ -74,6 +74,7 @@ module core_ctrl #(
   logic        enable_sync;
   logic        enable_seen;
   logic        rx_stopped_sync;
+  logic        rx_answered;
   logic        load;
   logic        load_now;
   logic        clear_now;
@@ -105,7 +106,19 @@ module core_ctrl #(
   // and in clear_now for the counters, to split three hundred loads.
   // The synthesis keeps both flops, as it keeps every register.
   assign load = state == STOPPED && enable_sync && !enable_seen;
-  assign drain_start = state == RUN && !enable_sync && (rx_stopped_sync || rx_reset) && rx_fifo_empty;
+  assign drain_start = state == RUN && !enable_sync && rx_answered && (rx_stopped_sync || rx_reset) && rx_fifo_empty;
+
+  // rx has answered this session's enable once its stopped flag has been seen low, or its reset, since the
+  // load. Until then the stopped flag may still be the one that rx left at the previous stop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_answered <= 1'b0;
+    end else if (!rx_stopped_sync || rx_reset) begin
+      rx_answered <= 1'b1;
+    end else if (load) begin
+      rx_answered <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

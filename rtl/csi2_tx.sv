@@ -6,6 +6,7 @@ module csi2_tx (
   // CONTROL
   input  logic         enable,          // apb_clk
   input  logic         core_stopped,    // core_clk
+  input  logic         core_reset,      // core reset seen on clk
   input  logic [23:0]  fill_rgb,        // static while enable is low
   output logic         stopped,
   output logic [47:0]  counters,        // frames sent, fill lines, lines sent
@@ -89,6 +90,7 @@ module csi2_tx (
   // RUN CONTROL
   logic         enable_sync;
   logic         core_stopped_sync;
+  logic         core_answered;
   logic         enable_seen;
   logic         running;
   logic         load;
@@ -109,15 +111,23 @@ module csi2_tx (
   );
 
   assign load = !running && enable_sync && !enable_seen;
-  assign quiet = running && !enable_sync && core_stopped_sync && rd_empty;
+  assign quiet = running && !enable_sync && core_answered && core_stopped_sync && rd_empty;
   assign stopped = !running;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_seen <= 1'b0;
+      core_answered <= 1'b0;
       running <= 1'b0;
     end else begin
       enable_seen <= enable_sync;
+      // The core has answered this session's enable once its stopped flag has been seen low, or its reset,
+      // since the load. Until then the stopped flag may still be the one that the core left at the previous stop.
+      if (!core_stopped_sync || core_reset) begin
+        core_answered <= 1'b1;
+      end else if (load) begin
+        core_answered <= 1'b0;
+      end
       if (load) begin
         running <= 1'b1;
       end else if (stop) begin

@@ -65,7 +65,7 @@ module media_clock #(
   logic                        op_step;
   logic                        op_small;
   logic [39:0]                 locked_due;
-  logic signed [24:0]          period_sum;
+  logic signed [25:0]          period_sum;        // bit 24 is set above 0xFFFFFF
   logic [23:0]                 period_new;
 
   assign clear = rst || (core_run && !core_run_q);
@@ -83,7 +83,7 @@ module media_clock #(
   // UPDATE ARITHMETIC
   always_comb begin
     err_abs = op_err[39] ? (~op_err + 40'd1) : op_err;
-    period_sum = $signed({1'b0, period[op_stream]}) + $signed(op_err[28:4]);
+    period_sum = $signed({2'b0, period[op_stream]}) + $signed(op_err[29:4]);
   end
 
   always_ff @(posedge clk) begin

@@ -15,6 +15,7 @@ module reasm_ctrl #(
   input  logic [12:0]           cfg_frag_bytes,
   input  logic [8:0]            cfg_slot_words,
   input  logic [5:0]            cfg_slot_count,
+  input  logic [31:0]           cfg_ptp_time,
   output logic                  idle,
   output logic                  evt_late,
   output logic                  evt_window,
@@ -176,6 +177,7 @@ module reasm_ctrl #(
   logic [9:0]                   open_addr;
   logic [8:0]                   open_left;
   logic                         end_good;
+  logic                         end_passed;        // the fragment's presentation time had passed at its end word
   logic                         abort_pending;
 
   // ROW DECISION
@@ -475,6 +477,7 @@ module reasm_ctrl #(
               end
             end else if (open_active) begin
               end_good <= rd_kind == KIND_GOOD;
+              end_passed <= $signed(cfg_ptp_time - hdr_time) >= 0;
               state <= S_END;
             end
           end
@@ -560,7 +563,14 @@ module reasm_ctrl #(
         S_END: begin
           open_active <= 1'b0;
           state <= S_IDLE;
-          if (open_verdict == V_ACCEPT && !open_killed) begin
+          if (open_verdict == V_ACCEPT && !open_killed && !synced[hdr_stream] && end_passed) begin
+            // A row 0 fragment of an unsynchronized stream whose time has passed is out of window and does not
+            // synchronize the stream, so no row that is already past is decided.
+            evt_window <= end_good;
+            if (open_new) begin
+              slot_state[open_slot] <= SLOT_FREE;
+            end
+          end else if (open_verdict == V_ACCEPT && !open_killed) begin
             if (end_good) begin
               slot_bits[open_slot] <= open_bits | (16'd1 << open_index);
               if ((open_bits | (16'd1 << open_index)) == frag_exists) begin

@@ -120,7 +120,9 @@ module tb_core;
     reg_slice_width = 11'(width);
     reg_chunk_bytes = 13'(chunk);
     enable = 1'b1;
-    cycles(20);
+    cycles(6);
+    rx_stopped = 1'b0;                             // rx loads too
+    cycles(14);
     words = (chunk + 15) / 16;
     slots = 1024 / words;
     if (slots > 32) slots = 32;
@@ -136,7 +138,9 @@ module tb_core;
 
   task automatic stop();
     enable = 1'b0;
-    cycles(30);
+    cycles(6);
+    rx_stopped = 1'b1;
+    cycles(24);
     if (!core_stopped || core_run || core_drain) fail("not stopped after disable");
   endtask
 
@@ -164,7 +168,6 @@ module tb_core;
 
     // STOP ORDER
     start(960, 960);
-    rx_stopped = 1'b0;
     rx_fifo_empty = 1'b0;
     unit_idle = 3'b000;
     enable = 1'b0;
@@ -187,13 +190,39 @@ module tb_core;
 
     // An rx reset counts as stopped
     start(960, 960);
-    rx_stopped = 1'b0;
     rx_reset = 1'b1;
     enable = 1'b0;
     cycles(30);
     if (!core_stopped) fail("rx reset does not count as stopped");
     rx_stopped = 1'b1;
     rx_reset = 1'b0;
+
+    // An enable that rx has not answered yet: its stopped flag is still the one of the previous stop when the
+    // disable comes, so the core waits until rx has started and stopped again.
+    reg_slice_width = 11'd960;
+    reg_chunk_bytes = 13'd960;
+    enable = 1'b1;
+    cycles(20);
+    enable = 1'b0;
+    cycles(30);
+    if (core_drain || core_stopped || !core_run) fail("drain on the stopped flag of the previous stop");
+    rx_stopped = 1'b0;
+    cycles(10);
+    if (core_drain || core_stopped) fail("drain while rx runs");
+    rx_stopped = 1'b1;
+    cycles(20);
+    if (!core_stopped || core_run || core_drain) fail("not stopped once rx has started and stopped");
+    // ... and an rx reset in its place answers the enable too
+    enable = 1'b1;
+    cycles(20);
+    enable = 1'b0;
+    cycles(30);
+    if (core_drain || core_stopped) fail("drain on the stopped flag of the previous stop");
+    rx_reset = 1'b1;
+    cycles(4);
+    rx_reset = 1'b0;
+    cycles(20);
+    if (!core_stopped || core_run || core_drain) fail("not stopped after an rx reset in the session");
     $display("stop order checked");
 
     // COUNTERS AND EVENTS

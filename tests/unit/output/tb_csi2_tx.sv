@@ -68,6 +68,7 @@ module tb_csi2_tx;
     .rst                   (ppi_rst),
     .enable                (enable),
     .core_stopped          (core_stopped),
+    .core_reset            (core_rst),
     .fill_rgb              (FILL),
     .stopped               (stopped),
     .counters              (counters),
@@ -448,6 +449,31 @@ module tb_csi2_tx;
     if (!stopped) fail("not stopped after the core stopped");
     if (ppi_request_clk) fail("clock lane still requested after the stop");
     if (counters[47:32] != 16'd6) fail($sformatf("frames sent %0d, expected 6", counters[47:32]));
+
+    // An enable that the core has not answered yet: its stopped flag is still the one of the previous stop
+    // when the disable comes, so the packetizer runs on until the core has started and stopped again.
+    enable = 1'b1;
+    wait_ppi(10);
+    enable = 1'b0;
+    wait_ppi(30);
+    if (stopped) fail("stopped on the core's stopped flag of the previous stop");
+    core_stopped = 1'b0;
+    wait_ppi(10);
+    if (stopped) fail("stopped while the core runs");
+    core_stopped = 1'b1;
+    wait_ppi(10);
+    if (!stopped) fail("not stopped once the core has started and stopped");
+    // ... and a core reset in its place answers the enable too
+    enable = 1'b1;
+    wait_ppi(10);
+    enable = 1'b0;
+    wait_ppi(30);
+    if (stopped) fail("stopped on the core's stopped flag of the previous stop");
+    core_rst = 1'b1;
+    wait_ppi(10);
+    core_rst = 1'b0;
+    wait_ppi(10);
+    if (!stopped) fail("not stopped after a core reset in the session");
 
     $display("%0d packets checked", packets_seen);
     if (errors == 0) begin

@@ -89,6 +89,7 @@ module tb_reasm;
     .cfg_frag_bytes   (13'(FRAG)),
     .cfg_slot_words   (9'(SLOT_WORDS)),
     .cfg_slot_count   (cfg_slot_count),
+    .cfg_ptp_time     (ptp),
     .idle             (ctrl_idle),
     .evt_late         (evt[0]),
     .evt_window       (evt[1]),
