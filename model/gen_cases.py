@@ -542,6 +542,95 @@ go out as fill lines.
 """, config, schedule.build(), hold_ns=4000)
 
 
+def case_period_wrap(root):
+    ids = STREAM_IDS[:1] + [None, None, None]
+    config = Config(ids, 0x1, 48, 8, 1, 128, 64, 16, 0xFFFFFF, 0x6020A0)
+    camera = Camera(config, 0, ids[0], 0x0042, pictures.edges, 900)
+    rng = seeded("period_wrap")
+    schedule = Schedule()
+    # Row k is presented 20 + 8k ns after k x 65,536 ns, so every row period is 8 ns longer than
+    # LINE_PERIOD. Its four fragments leave 3.3 us to 2.1 us before that, 400 ns apart.
+    first_stamp = TRAFFIC_START_NS + 3300
+    stamps = []
+    for row in range(config.rows):
+        stamp = first_stamp + row * 65536 + 20 + 8 * row
+        fragments = camera.row_fragments(*camera.position(row), stamp)
+        rng.shuffle(fragments)
+        for index, fragment in enumerate(fragments):
+            schedule.add(stamp - 3300 + 400 * index, fragment)
+        stamps.append(stamp)
+    return write_case(
+        root, "period_wrap", "Longest line period",
+        """
+One stream at LINE_PERIOD 0xFFFFFF, the longest that the register holds, with
+narrow slices (48 pixels) so that a line costs little to simulate. Every row
+period of the camera is 8 ns longer than the register's, so each row's
+timestamp asks the line timer for a longer period, which must stay at the
+largest value the period holds. The four fragments of a row arrive from 3.3 us
+to 2 us before its presentation time, long after the row before it was
+released. One frame of eight rows is sent. From 1 us after the last row's
+presentation time the testbench holds the gPTP time, so every row is decoded
+from its fragments, no fill line is expected and the stream stays
+synchronized and locked to the end.
+""", config, schedule.build(), hold_ns=4000,
+        until_ns=stamps[-1] + 1000, margin_ns=2000, ptp_hold_ns=stamps[-1] + 1000)
+
+
+def case_late_row0(root):
+    config = Config(STREAM_IDS, 0xF, 960, 1536, 1, 960, 320, 22, 0x298DF0, 0x000000)
+    # The run ends long before row 32 of a frame, so each camera encodes only the first 32 rows of
+    # its pictures: encoding all 1536 would take minutes.
+    short = Config(STREAM_IDS, 0xF, 960, 32, 1, 960, 320, 22, 0x298DF0, 0x000000)
+    pictures_by_stream = [pictures.gradient, pictures.mixed, pictures.edges, pictures.palette]
+    first_frames = [0x0100, 0x0477, 0x8000, 0xFFF0]
+    cameras = [Camera(short, s, STREAM_IDS[s], first_frames[s], pictures_by_stream[s], 1000 + s)
+               for s in range(4)]
+    run_rows = 20
+    stopped_after = 3
+    late_period = 5
+    period = config.line_period / 256
+    lead = 3600
+    rng = seeded("late_row0")
+    schedule = Schedule()
+
+    # Camera s presents its rows a quarter period after camera s - 1, and each row's fragments
+    # leave from 3.6 us before its presentation time, back to back.
+    def stamp(s, n):
+        return int(round(TRAFFIC_START_NS + lead + n * period + s * period / 4))
+
+    row0 = cameras[0].row_fragments(*cameras[0].position(0), stamp(0, 0))
+    late = [fragment.copy() for fragment in row0]
+    for n in range(run_rows):
+        for s, camera in enumerate(cameras):
+            if s == 0 and n >= stopped_after:
+                continue
+            if s == 0 and n == 0:
+                fragments = row0
+            else:
+                fragments = camera.row_fragments(*camera.position(n), stamp(s, n))
+            rng.shuffle(fragments)
+            if n == late_period and s > 0:
+                # two of the resent row 0 fragments go out inside each of the other cameras' bursts
+                resent = late[2 * (s - 1):2 * s]
+                fragments = fragments[:2] + resent[:1] + fragments[2:4] + resent[1:] + fragments[4:]
+            schedule.burst(stamp(s, n) - lead, fragments)
+    return write_case(
+        root, "late_row0", "Late row 0",
+        """
+Four streams in the reset configuration, their cameras presenting rows a
+quarter line period apart, and each row's six fragments arriving from 3.6 us
+to 1.7 us before its presentation time. Camera 0 sends rows 0, 1 and 2 of a
+frame and then stops. Its rows 3 and 4 come due with no fragment and go out as
+fill lines, and stream 0 returns to unsynchronized and closes its frame. From
+53 to 59 us after that row 0's presentation time its six fragments arrive once
+more, in order, two inside the burst of each other camera in that row period
+(whose last fragment then arrives 1.1 us before its row's time). That row's
+time has passed, so the fragments are out of window and do not synchronize
+the stream, and no frame follows. Cameras 1 to 3 run on for 20 rows each, every one
+decoded, and no rx error is counted.
+""", config, schedule.build(), hold_ns=10000)
+
+
 CASES = {
     "workload": case_workload,
     "sh2": case_sh2,
@@ -551,6 +640,8 @@ CASES = {
     "traffic": case_traffic,
     "slots": case_slots,
     "step": case_step,
+    "period_wrap": case_period_wrap,
+    "late_row0": case_late_row0,
 }
 
 
