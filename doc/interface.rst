@@ -140,9 +140,13 @@ APB
 ---
 
 Every access completes in its access phase (``apb_pready`` is high with
-``apb_penable``) except during an APB reset, when ``apb_pready`` is low.
+``apb_penable``) except around an APB reset. An access in its access phase when
+``apb_rst_n`` falls completes at the next rising ``apb_clk`` edge, and a write
+then has no effect. From that edge ``apb_pready`` is low, and it is set again at
+the third rising edge after ``apb_rst_n`` rises.
 ``apb_pstrb`` and ``apb_pprot`` are ignored: a write sets the whole register.
-An address that names no register reads 0 and takes no write, without an error.
+Bits 1 and 0 of ``apb_paddr`` are ignored. An address that names no register
+reads 0 and takes no write, without an error.
 
 ``apb_pslverr`` is high, and the write has no effect, for:
 
@@ -195,7 +199,8 @@ bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
      - W1C
      - 0
      - ``[0]`` rx error, ``[1]`` late or out of window, ``[2]`` duplicate
-       or no slot, ``[3]`` incomplete row, ``[4]`` stopped, ``[5]`` lock lost,
+       or no slot, ``[3]`` incomplete row, ``[4]`` stopped (set when STATUS
+       bits 0 to 2 become all 1), ``[5]`` lock lost,
        ``[6]`` malformed, ``[7]`` write refused (revision 2)
    * - 0x010
      - IRQ_ENABLE
@@ -286,7 +291,8 @@ bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
      - CNT_WINDOW
      - RO
      - 0
-     - fragments out of window, or while unsynchronized
+     - fragments out of window, and, while unsynchronized, fragments of rows
+       other than 0 and row 0 fragments whose presentation time has passed
    * - 0x098
      - CNT_DUPLICATE
      - RO
@@ -311,7 +317,9 @@ bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
      - CNT_ROWS_DECODED
      - RO
      - 0
-     - rows released to the engines
+     - rows released to the engines, each counted when its first line goes to
+       the engines. A row dropped after a ppi reset or at a disable is not
+       counted.
    * - 0x0AC
      - CNT_RESYNC
      - RO
@@ -410,7 +418,8 @@ No port takes a transfer while the logic behind it is in reset.
    * - ``apb_rst_n``
      - registers return to their reset values, so enable is 0; ``apb_pready``
        is low
-     - the block disables as after a write of enable 0
+     - the block disables as after a write of enable 0, and IRQ_STATUS bit 4
+       is then set only if the stop completes after the reset ends
 
 The end of a ppi reset can meet a frame's first line on its way out of the
 core. The core sees the end two ``ppi_clk`` edges and then two ``core_clk``

@@ -338,3 +338,6 @@ Left out of the pipeline model
   frees in one cycle and fragments of more than one payload word.
 * The counters other than the outcome of a good end word, and the contents of
   the media clock messages.
+* The presentation-time condition on the row 0 fragment that synchronizes a
+  stream (*avtp_vdec specification*, Release pointer and window), so the model
+  synchronises on any good row 0 fragment.

@@ -72,6 +72,11 @@ Every fragment carries one byte range of one chunk.
   dropped and sent as lines of the fill colour, so a frame keeps its line count.
 - Slots of the reassembly buffer are freed as soon as the demultiplexer has
   read their chunk.
+- Released and dropped rows, and the frame closes of streams that return to
+  unsynchronized, wait in a queue of eight entries. A row decided while the
+  queue is full holds the reassembly, which takes no fragment until the row
+  has entered the queue, so the rx FIFO can overflow, and fragments of every
+  stream are then counted as rx errors.
 - The presentation time of a row may lie at most one line period after its last
   fragment, less the PPI time of the other streams' rows (3 x 2.28 us at the
   workload), so at most 3.7 us after the last fragment at 1920 pixels a line.
@@ -157,9 +162,9 @@ good or bad, because the FCS is known only at the end.
 
 A fragment is malformed, and is counted and dropped by the reassembly
 controller, when its row is not below ``ROWS``, its line not below
-``SLICE_HEIGHT``, its slice not below 2, its offset is not a whole multiple of
-``FRAG_BYTES``, or its length is neither ``FRAG_BYTES`` nor the remainder of the
-chunk that its offset leaves.
+``SLICE_HEIGHT``, its slice not below 2, its offset does not start one of the
+chunk's fragments, or its length is not that fragment's (``FRAG_BYTES``, or the
+rest of the chunk for the last one).
 
 Reassembly
 ----------
@@ -224,15 +229,20 @@ row. Rows compare through the position ``p = frame x ROWS + row`` taken modulo
    * - d >= 2
      - out of window: counted, never takes a slot
 
-A stream starts unsynchronized at enable. While unsynchronized, only a
-fragment of row 0 is accepted, and its good end word sets the pointer to its
-frame and row 0. Other fragments are counted as out of window. After 16
-consecutive fragments of a synchronized stream that are late or out of window
-(a duplicate or a no-slot fragment ends the run), the stream returns to
-unsynchronized: every filling or complete slot of the stream is freed, an open
-fragment of the stream is killed, and its open frame is closed. Released slots
-stay with the demultiplexer. A camera that restarts its frame numbers is
-therefore decoded again from its next frame start.
+A stream starts unsynchronized at enable and after a core reset. While
+unsynchronized, only a fragment of row 0 is accepted, and its good end word sets
+the pointer to its frame and row 0. Fragments of other rows are counted as out
+of window, and so is a row 0 fragment whose presentation time ``T`` has already
+passed when its good end word is taken (``ptp_time_ns - T`` zero or more as a
+signed 32-bit number, with the core's registered copy of ``ptp_time_ns``). That
+fragment commits nothing and does not synchronize the stream, so no row that is
+already past is decided. After 16 consecutive fragments of a synchronized
+stream that are late or out of window (a duplicate or a no-slot fragment ends
+the run), the stream returns to unsynchronized: every filling or complete slot
+of the stream is freed, an open fragment of the stream is killed, and its open
+frame is closed. Released slots stay with the demultiplexer. A camera that
+restarts its frame numbers is therefore decoded again from its next frame
+start.
 
 Release and eviction
 ~~~~~~~~~~~~~~~~~~~~
@@ -246,10 +256,13 @@ When the pointer's row is due:
   sent as ``SLICE_HEIGHT`` fill lines. A row with no fragment at all is
   incomplete too.
 
-Either way an open fragment of that row is killed (its end word commits
-nothing and it is counted late), and the pointer then moves on by one row, to
-row 0 of the next frame after row ``ROWS - 1``. A due row that had no fragment at all also counts as
-missing, and after two consecutive missing rows the stream returns to
+Either way an open fragment that is writing into one of the row's slots is
+killed. Its end word commits nothing, and a good one is counted late but leaves
+the run of rejected fragments as it is. An open duplicate or no-slot fragment
+of the row keeps its own count. The pointer then moves on by one row, to row 0
+of the next frame after row ``ROWS - 1``. A due row that holds no slot at its
+decision (no fragment of it arrived, or none found a slot and kept it) also
+counts as missing, and after two consecutive missing rows the stream returns to
 unsynchronized, which closes its open frame.
 
 The protocol is model-checked in Murphi (``make model``), as *Reassembly
@@ -268,7 +281,7 @@ Requests that meet
   the same cycle: the fragment does not see the freed slot until the next
   cycle.
 - Two streams due in the same cycle: the lower stream index is decided first,
-  one stream a cycle.
+  and the other once that decision has ended.
 - Engines and the writer on one bank in one cycle: the demultiplexer's read
   wins and the write waits, which the rx FIFO absorbs.
 
@@ -282,8 +295,9 @@ with 8 fraction bits, and comparisons against ``ptp_time_ns`` are modulo
 2^32. The row is due once ``ptp_time_ns - floor(due)``, as a signed 32-bit
 number, is zero or more.
 
-- Synchronization: ``due = T`` of row 0, ``period = LINE_PERIOD``,
-  ``lock = 0``.
+- Synchronization, by a row 0 fragment whose presentation time has not yet
+  passed (Release pointer and window): ``due = T`` of row 0,
+  ``period = LINE_PERIOD``, ``lock = 0``.
 - When the pointer moves on, the new row's tentative due time is
   ``pred = due + period``.
 - When the pointer row's timestamp is known (at once, or on its first fragment
@@ -294,7 +308,8 @@ number, is zero or more.
   - else, if ``lock < 4``: ``due = T``, and ``lock`` counts up when
     ``|err| < 256`` ns and returns to 0 otherwise.
   - else (locked): ``due = pred + err/4``.
-  - in both of the last two cases ``period = period + err/16``.
+  - in both of the last two cases ``period = period + err/16``, held to 0 to
+    0xFFFFFF.
 
   Divisions are arithmetic right shifts.
 - A row whose timestamp never arrives stays due at ``pred``.
@@ -399,9 +414,10 @@ Output
 Line order
 ~~~~~~~~~~
 
-Rows go out in the order the media clocks release them, each row's lines in
-order, and each line as slice 0 then slice 1. A fill line has every pixel at
-``FILL_RGB``.
+Rows go out in the order in which they are decided, fill rows included, each
+row's lines in order, and each line as slice 0 then slice 1. Rows of several
+streams that wait for a decision together are decided lowest stream index
+first, whatever their due times. A fill line has every pixel at ``FILL_RGB``.
 
 CSI-2 packets
 ~~~~~~~~~~~~~
@@ -520,11 +536,18 @@ Disable
 Disable stops the domains in data order, so it always completes:
 
 1. rx stops at the next frame boundary.
-2. core stops once rx has stopped (or is in reset) and the rx FIFO is empty.
-   It finishes the row in decode, drops waiting rows and filling slots without
-   counting them, and closes every open frame.
+2. core starts its drain once rx has stopped (or is in reset) and the rx FIFO
+   is empty, but only after it has seen rx's stopped flag low, or rx in reset,
+   since its own configuration load. The drain finishes the row in decode,
+   drops waiting rows and filling slots without counting them, and closes
+   every open frame, and the core then stops.
 3. ppi stops once core has stopped and the tx FIFO is empty, after the last
-   FE.
+   FE, but only after it has seen the core's stopped flag low, or the core in
+   reset, since its own load.
+
+A stopped flag left from the previous stop therefore never counts, so a
+disable right after an enable also completes in data order, whatever the
+crossing delays, and no fragment of one session reaches the next.
 
 Each domain's stopped acknowledgment is synchronized into STATUS. Each domain
 loads its shadow copy of the configuration only when enable rises while it is
@@ -716,11 +739,12 @@ Core control (``core_ctrl`` to the other core units):
   (``SLICE_WIDTH / 3``) and ``cfg_ptp_time[31:0]`` (the registered
   ``ptp_time_ns``).
 - ``core_run`` is high while the core is enabled. ``core_drain`` rises once a
-  disable has reached the core (rx stopped, rx FIFO empty): ``reasm_ctrl``
-  frees filling and complete slots, ``row_sched`` drops waiting rows and
-  issues close-frame commands, the row in decode finishes. Each unit then
-  raises its ``idle``, and ``core_ctrl`` stops the core and lowers
-  ``core_run``. A unit clears its state when ``core_run`` rises.
+  disable has reached the core (rx stopped after answering the enable, rx FIFO
+  empty, see Disable): ``reasm_ctrl`` frees filling and complete slots,
+  ``row_sched`` drops waiting rows and issues close-frame commands, the row in
+  decode finishes. Each unit then raises its ``idle``, and ``core_ctrl`` stops
+  the core and lowers ``core_run``. A unit clears its state when ``core_run``
+  rises.
 - Event pulses counted by ``core_ctrl``: ``evt_late``, ``evt_window``,
   ``evt_duplicate``, ``evt_no_slot``, ``evt_malformed``, ``evt_incomplete``,
   ``evt_row_decoded``, ``evt_resync``, ``evt_lock_lost``; levels
