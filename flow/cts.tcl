@@ -7,6 +7,17 @@ set_thread_count $::env(THREADS)
 load_corners placed
 set block [ord::get_db_block]
 
+# RESET PORT BUFFERS
+# The reset ports' assertion bound is one core_clk period, and at 1 GHz the setup repair of this stage took
+# every buffer off core_rst_n, which the sign-off fails. Each reset port's net and its one buffer stay as placed.
+foreach port [get_ports {*_rst_n}] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # SCAN INPUT BUFFERS
 # The port buffering of placement passes over the scan inputs, which functional mode holds at 0, so each gets
 # its own buffer here.

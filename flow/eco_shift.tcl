@@ -18,6 +18,9 @@ foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only] {
 }
 set_clock_uncertainty -hold $scan_input_hold_uncertainty $first_flops
 puts "eco_shift: [llength $first_flops] first flops at $scan_input_hold_uncertainty ps of hold uncertainty"
+# The ECO's flow-only slew limit holds here too. Without it the hold repair took a scan input's buffer down to
+# BUFx2 on a 245 um wire to its chain's first flop, which the sign-off then read at 325 ps against 320.
+set_max_transition $eco_max_slew [current_design]
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules -exact] \
   -hold_args [list -max_buffer_percent $hold_max_buffer_percent] -skip_antennas
