@@ -48,3 +48,7 @@ endef
 
 # Four-state simulation of the RTL for the unknown-output check, with the cell models' timing off
 FOUR_STATE_SIM = poppy sim --threads 2 -nospecify
+
+# Simulation of the unit tests at the top level (tests/unit/top, tests/unit/stop_race), which read it from the
+# environment
+export TOP_SIM = poppy sim --threads 2 --timescale 1ns/1ps
