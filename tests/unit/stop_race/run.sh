@@ -1,24 +1,29 @@
-#!/bin/bash
-set -e -o pipefail
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-rtl_root=$(cd "${RTL_ROOT:-$root}" && pwd)
-out=${BUILD_DIR:-$root/build/unit/stop_race}
-mkdir -p "$out"
+#!/usr/bin/env bash
+set -euo pipefail
 
-rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-rtl_files=()
-for file in $rtl; do
-  rtl_files+=("$rtl_root/$file")
-done
-models=("$root/tests/unit/io/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/output/fakeram_256x128.sv"
-        "$root/tests/unit/slice_engine/fakeram_256x64.sv")
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+rtl_root="$(cd "${RTL_ROOT:-$root}" && pwd)"
+work="${BUILD_DIR:-$root/build/unit/stop_race}"
+sim="${TOP_SIM:?TOP_SIM is not set: run this through make test-units, which takes the simulator from tools/}"
+mkdir -p "$work"
+cd "$root"
 
-verilator --binary --timing -j 3 -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module tb_stop_race --Mdir "$out/obj" -o tb_stop_race \
-  "${models[@]}" "${rtl_files[@]}" "$here/tb_stop_race.sv" \
-  >"$out/build.log" 2>&1 || { cat "$out/build.log"; echo "FAIL build"; exit 1; }
+# SOURCES
+{
+  printf '%s\n' "$root/tests/unit/io/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/output/fakeram_256x128.sv" \
+    "$root/tests/unit/slice_engine/fakeram_256x64.sv"
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^|$rtl_root/|"
+  echo "$here/tb_stop_race.sv"
+} > "$work/files.f"
+while read -r file; do
+  [ -f "$file" ] || { echo "FAIL build: $file not found"; exit 1; }
+done < "$work/files.f"
 
+# RUN
 echo "rtl: $rtl_root/rtl"
-timeout 600 "$out/obj/tb_stop_race" +case="$root/tests/cases/traffic" | tee "$out/tb_stop_race.log"
-grep -q "^tb_stop_race: PASS" "$out/tb_stop_race.log" || { echo "FAIL tb_stop_race"; exit 1; }
+code=0
+timeout 600 $sim -f "$work/files.f" --top tb_stop_race +case="$root/tests/cases/traffic" > "$work/tb_stop_race.log" 2>&1 \
+  || code=$?
+grep -v 'warning:' "$work/tb_stop_race.log" | grep -v '^trial .* ok$' || true
+[ "$code" -eq 0 ] && grep -q "^tb_stop_race: PASS" "$work/tb_stop_race.log" || { echo "FAIL tb_stop_race (exit $code)"; exit 1; }

@@ -129,8 +129,8 @@ module tb_stop_race;
 
   // LATE ENABLE INTO RX
   // The enable register reaches the listener 2 ns after the core, as a route within the crossing bound can.
-  // The force is made again at every change, because the simulator updates a forced value only when the
-  // original driver changes.
+  // The force is made again at every change, because Verilator updates a forced value only when the original
+  // driver changes, and the bench also runs there.
   logic enable_late = 1'b0;
 
   always @(dut.reg_enable)
