@@ -26,3 +26,4 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 29_release_1_3,signoff,155.5,0.0,9.8,17 tracks on 17 edges,0,12643,release 1.3 at 850 MHz (commit c51285e; layout equal at d9ea08e): SIGNOFF PASS 30 passed; 1517 hold buffers (0.95%) 643 on scan hops; 53 lockup latches; 864 spare cells in 54 clusters; standard-cell power 13.15 mW; 1 GHz at d9ea08e: SIGNOFF PASS; setup +59.4 ps hold +9.9 ps 2525 hold buffers (1.60%) 672 on hops power 15.01 mW; views checked and rehearsed at both grades
 30_release_1_4_eco,signoff,155.5,0.0,9.8,not reported (incremental global route of the touched nets),0,12643,release 1.4 metal-only ECO from spares at both grades (commits a271cd7 to 17aa41a): 24 spares and 4 moved D pins a grade; cells added/removed/resized/moved 0; nets rerouted 57 (850 MHz) and 53 (1 GHz); every check but power and drop passed at the first whole sign-off (workload run misnamed; fixed and passed apart); 1 GHz setup +59.4 ps hold +9.9 ps; power 13.15 and 15.01 mW
 31_release_1_4,signoff,155.5,0.0,9.8,not reported (incremental global route of the touched nets),0,12643,release 1.4 in one clean clone (commits 248d27c and 17aa41a) with the release bars: SIGNOFF PASS at avtp_vdec (30 passed) avtp_vdec_eco1 (31 passed) avtp_vdec_1ghz (30 passed) and avtp_vdec_1ghz_eco1 (31 passed); every project check passed; ECO final DEFs equal run 30's; ECO views 12 of 12 checks and rehearsal pass at both grades; 1 GHz setup +59.4 ps hold +9.9 ps; memory peak 46.4 GB with both runs side by side
+32_release_1_5_first_layouts,signoff (stopped after electrical),135.1,0.0,13.9,4 tracks on 4 edges,0,12639,first layouts of the mended RTL (0d7ccba): every check that ran passed but electrical; 850 MHz: slew 325 ps at the SI of chain 7's first flop after the shift ECO took its scan input buffer to BUFx2; 1 GHz: core_rst_n lost its port buffers in the tree stage; both fixed in b647d8b
