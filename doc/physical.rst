@@ -415,27 +415,24 @@ from an ungated branch, and it takes hold buffers, because a latch on a leaf
 that never stops costs about as much clock power as a flop. The chains'
 order is written to ``scan_order.tsv`` in the stage folder.
 
-.. list-table:: Chains of release 1.3 (run 29, ``make scan-hops``)
+.. list-table:: Chains of release 1.5 (run 33, the place stage's log and ``make scan-hops``; release 1.3's in brackets, run 29)
    :header-rows: 1
 
    * - figure
      - 850 MHz
      - 1 GHz
    * - branch switches
-     - 54 (release 1.2: 2,267)
-     - 54 (2,130)
-   * - cluster switches
-     - 5,124 (11,252)
-     - 4,682 (10,993)
+     - 55 (54)
+     - 56 (54)
    * - lockup latches
-     - 53, 11.7 um2
-     - 53, 11.7 um2
-   * - hold buffers on the switch from the port registers
+     - 54 (53)
+     - 55 (53)
+   * - hold buffers on the hops between branches at FF
      - 2
-     - 0
+     - 3
    * - hold buffers on all scan hops at FF
-     - 643 (9,052)
-     - 672 (9,096)
+     - 608 (643)
+     - 634 (672)
 
 The shift ECO repairs the hops at the functional margin (8 ps over the 8 ps
 of uncertainty). Only the chains' first flops take 20 ps of hold uncertainty
@@ -495,12 +492,13 @@ Release 1.4 metal-only ECO
 --------------------------
 
 Release 1.4 (IRQ bit 7 write refused and ID revision 2, *avtp_vdec
-interface*, section Registers) goes into each grade's routed release 1.3
-layout from the spares, with no cell added, removed, moved or resized. The
-head keeps release 1.3's RTL, bench, cases, model and flow, so the flow
-rebuilds the base; ``eco/eco1`` holds the patches and the ECO scripts, and
-``make eco`` (``make GRADE=1ghz eco``) runs these steps in the grade's build
-folder under ``eco1``:
+interface*, section Registers) went into each grade's routed release 1.3
+layout from the spares, with no cell added, removed, moved or resized. From
+release 1.5 the RTL carries revision 2 and each grade is laid out from it, so
+the ECO's patches and scripts in ``eco/eco1`` run only at commit 1fd09ba
+(release 1.4 is tag v1.4, commit 17aa41a), whose head keeps release 1.3's RTL,
+bench, cases, model and flow. There ``make eco`` (``make GRADE=1ghz eco``)
+runs these steps in the grade's build folder under ``eco1``:
 
 1. The base's final DEF must equal run 29's by SHA-256 (c4f9305c... at
    850 MHz, 4726d971... at 1 GHz), or the ECO stops.
@@ -528,12 +526,6 @@ folder under ``eco1``:
    ``-start_incremental``, the touched nets' wires destroyed,
    ``-end_incremental``, then detailed route; the netlist routed must equal
    the one proved. The final database, DEF, netlist and GDS are written.
-
-The first change list took its spares nearest one point for all gates; its
-AND2 on PRDATA bit 8's old net sat 47 um from that net's driver, a
-NOR2xp33, and slewed 372 ps at SS against 320 ps in the ECO sign-off's
-electrical check. Taking each gate beside its own anchor cleared it: the
-router's limit report of the regenerated ECO is empty at both grades.
 
 .. list-table:: Change list of each grade
    :header-rows: 1

@@ -113,16 +113,16 @@ counted from the base group's mean at the same corner.
 
 The schedule binds at SS only. The FF target is the FF base mean plus the
 same offset, and the distance to it shows how much of the offset is lost at
-FF. On the layout of run 29 the base mean at FF is 0.61 of that at SS, and
-the macro offsets are 0.56 to 0.67 of theirs. That is at or above the 0.56
+FF. On the layout of run 33 the base mean at FF is 0.61 of that at SS, and
+the macro offsets are 0.62 to 0.73 of theirs. That is at or above the 0.56
 assumed in the derivation above, so the macros keep at least as much of their
 early clock at FF as planned.
 
 .. include:: generated/skew_schedule.rst
 
-The tables are those of release 1.3 (run 29), whose project checks read the
-sram group at -98.2 to -108.0 ps, the line group at -80.3 to -89.9 ps, and the
-base group at 280.5 to 313.2 ps (mean 296.3 ps) with a skew of 32.7 ps.
+The tables are those of release 1.5 (run 33), whose project checks read the
+sram group at -92.6 to -113.0 ps, the line group at -83.0 to -84.5 ps, and the
+base group at 261.8 to 295.8 ps (mean 280.3 ps) with a skew of 34.0 ps.
 
 How the flow builds it
 ----------------------
@@ -194,10 +194,10 @@ release 1.0's, for these reasons at 1.000 ns:
 
 The placed and routed grade confirmed the offsets: with them, the tree and
 its trimming landed every macro within tolerance, and no hold buffer sits at a
-macro input (run 18). The figures of release 1.3 at 1 GHz (run 29) are:
+macro input (run 18). The figures of release 1.5 at 1 GHz (run 33) are:
 
 .. include:: generated/avtp_vdec_1ghz/skew_schedule.rst
 
-The mean latency at the 32 port registers is 261.6 ps at SS in run 29,
+The mean latency at the 32 port registers is 265.1 ps at SS in run 33,
 within the 15 ps tolerance of release 1.0's 268.4 ps, with the port registers
 on a branch of their own since release 1.2.

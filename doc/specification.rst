@@ -761,16 +761,10 @@ clock domain. Clock gates take ``scan_en`` as their test enable. No chain ends
 on a synchronizer's first stage, and the reset synchronizers stay off the
 chains. The scan ports stand in the RTL with ``scan_out`` tied low.
 
-Revision 2 (release 1.4) adds two flops that stay off the chains: IRQ_STATUS
-bit 7 and IRQ_ENABLE bit 7 of ``apb_regs``. They are spare scan flops taken
-into use by a metal-only change, with ``SE`` and ``SI`` left tied low, so the
-tester can neither load nor observe them through the chains. The chains and
-their lengths are those of release 1.3.
-
 RTL freeze
 ----------
 
-The RTL is frozen at commit b8c48cd, the last change of ``rtl/``. The
+The RTL was frozen at commit b8c48cd. The
 testbench's runs (twelve since run 14) pass on it, coverage reaches the 90%
 bar, and the flow takes it to a routed layout. The core outline is frozen
 with it at 216.00 x 187.92 um (die 220.32 x 192.24 um), set in the flow
@@ -805,15 +799,13 @@ listed below.
 Revision 2 (release 1.4)
 ------------------------
 
-Release 1.4 changes the RTL of ``apb_regs`` alone, and reaches the layout of
-release 1.3 by a metal-only change from its spare cells. Every write that
+Release 1.4 changes the RTL of ``apb_regs`` alone. Every write that
 completes with PSLVERR sets IRQ_STATUS bit 7, IRQ_ENABLE bit 7 enables it into
 ``irq``, and ID reads revision 2 (*avtp_vdec interface*, section Registers).
 Both new bits take the APB reset, written as a synchronous reset like every
-other register of the block. The head of the repository keeps the RTL of
-release 1.3, so that its flow rebuilds the layout of release 1.3, and the
-change stands as a patch of the RTL (``eco/eco1``) that the build applies to a
-copy.
+other register of the block. Release 1.4 reached the layout of release 1.3 by
+a metal-only change from its spare cells (``eco/eco1``, which runs at commit
+1fd09ba). From release 1.5 the change is part of the RTL and its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -831,3 +823,36 @@ copy.
        gate simulation of each grade's final netlist, and the equivalence of
        each grade's changed layout with the patched RTL.
 
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of the RTL and adds no function. Both grades
+are laid out again from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - checked by
+   * - ``media_clock`` sums the period and ``err/16`` in 26 bits, so the
+       period is held to 0 to 0xFFFFFF (section Media clock).
+     - The 25-bit sum turned negative past 0xFFFFFF and set the period to 0,
+       so at ``LINE_PERIOD`` 0xFFFFFF a row 8 ns long made the next rows due
+       at once.
+     - ``+test=period_wrap`` (``tests/unit/top``)
+   * - ``reasm_ctrl`` counts a row 0 fragment of an unsynchronized stream
+       out of window when its presentation time has passed at its good end
+       word, and does not synchronize on it (section Release pointer and
+       window). ``cfg_ptp_time`` reaches ``reasm_ctrl``.
+     - Such a fragment decided rows that were already past as fill, and late
+       copies filled the row queue, so the rx FIFO overflowed for every
+       stream.
+     - ``+test=late_row0`` (``tests/unit/top``)
+   * - ``core_ctrl`` drains only once rx has answered the current enable
+       (``rx_answered``), and ``csi2_tx`` stops only once the core has
+       (``core_answered``, input ``core_reset``) (section Disable).
+     - A disable right after an enable let the core drain on the stopped
+       flag that rx left at the previous stop, when the enable reached rx
+       later than the core, so a fragment of one session reached the next.
+     - ``tests/unit/stop_race``; the io and output unit testbenches
