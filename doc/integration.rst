@@ -500,11 +500,12 @@ router's timer, timing flat, adds a delay for inputs of one gate that switch
 on the same edge. Launched by the top's flip-flops, the four
 ``ppi_tx_ready_hs`` bits meet in one OR gate of the block whose rise is then
 12.7 ps faster, and the APB inputs meet in AND and OR gates that are slower.
-So the model reads hold at ``ppi_tx_ready_hs`` up to 13.1 ps (850 MHz) and
-18.9 ps (1 GHz) better than flat at SS, and 7.0 and 9.4 ps at FF, and APB
-input setup up to 94 ps better. A top that times the block through its model
-keeps at least 20 ps of hold margin at ``ppi_tx_ready_hs``, or times that
-input flat; the APB setup slack is above 8.5 ns either way. Every other hold
+So the model reads hold at ``ppi_tx_ready_hs`` up to 19.9 ps (850 MHz) and
+11.8 ps (1 GHz) better than flat at SS, and 10.1 and 6.4 ps at FF, and APB
+input setup up to 80 ps better (release 1.5's views, run 33's layouts). A top
+that times the block through its model keeps at least 25 ps of hold margin at
+``ppi_tx_ready_hs``, or times that input flat; the APB setup slack is above
+8.4 ns either way. Every other hold
 figure of the model is within 5.6 ps of flat.
 
 .. list-table:: Rehearsal at 850 MHz, SS (ps; run 26)
@@ -660,7 +661,7 @@ section Release 1.4 metal-only ECO). What changes for the top:
   passed 12 of 12 view checks and the rehearsal at the handed-over latency
   (run 31); through the Liberty model, hold at ``ppi_tx_ready_hs`` reads up
   to 13.1 ps (850 MHz) and 17.0 ps (1 GHz) better than flat, as in release
-  1.3, so the 20 ps margin asked for above still serves.
+  1.3, so the 20 ps margin then asked for still served.
 
 What does not change: ports, pin positions and layers, the outline, the
 abstract (checked equal to release 1.0's), macros and their placement, the
@@ -668,6 +669,55 @@ power grid, the clock trees but for the two new sinks, the port budgets and
 the ``core_clk`` latency handed over, and every constraint file, which the
 ECO levels read unchanged. The ECO touches no cell's place or size and no
 layer above M7.
+
+Release 1.4 rebuilds from commit 1fd09ba (tag v1.4 at 17aa41a), where the
+head keeps release 1.3's sources and ``eco/eco1`` the ECO.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function with three faults of the RTL mended,
+laid out again at both grades from the RTL, which now carries register
+revision 2. ID still reads 0x17220202, since no register changes. What
+changes for the top:
+
+- Behaviour (*avtp_vdec specification*): the adapted line period is held to
+  0 to 0xFFFFFF, so a camera at the longest ``LINE_PERIOD`` keeps its sync
+  (Media clock); a row 0 fragment that reaches an unsynchronized stream after
+  its presentation time is counted in CNT_WINDOW and does not synchronize it
+  (Release pointer and window); and a disable that follows an enable at once
+  stops the domains in data order whatever the crossing delays (Disable).
+- The layouts are new, from synthesis on. Ports, pin positions and layers,
+  the outline and the abstract (equal to release 1.0's), macros and their
+  placement, the power grid, the 32 scan chains with their ports, the port
+  budgets and every constraint file are unchanged. The bit 7 flops of
+  IRQ_STATUS and IRQ_ENABLE are now ordinary scan flops on the chains, and
+  the spare cells are all unused again.
+- The figures that the top balances and budgets to (run 33, release 1.4's in
+  brackets):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - 850 MHz
+       - 1 GHz
+     * - ``core_clk`` latency at the port registers, SS
+       - 260.6 ps (266.8)
+       - 265.1 ps (261.6)
+     * - the same at FF
+       - 159.0 ps (162.4)
+       - 160.2 ps (158.1)
+     * - standard-cell power on the workload
+       - 13.25 mW (13.15)
+       - 14.87 mW (15.01)
+
+- The hand-off views keep their names and scripts and are built from the new
+  layouts (``make views``). At both grades they passed 12 of 12 view checks
+  and the rehearsal at the handed-over latency. Through the Liberty model,
+  hold at ``ppi_tx_ready_hs`` now reads up to 19.9 ps better than flat at
+  850 MHz (release 1.4: 13.1 ps), so the hold margin that a top keeps there
+  rises from 20 to 25 ps (section Hand-off views).
 
 Speed grade avtp_vdec_1ghz
 --------------------------
