@@ -9,15 +9,15 @@ the committed figures.
 What was run
 ------------
 
-- A clone of commit b647d8b with an empty build folder and no ``../shared``.
-  ``make gds`` and ``make GRADE=1ghz gds`` at 8 threads, then ``make signoff
+- A clone of commit b647d8b with an empty build folder and no locked limits
+  beside it. ``make gds`` and ``make GRADE=1ghz gds`` at 8 threads, then ``make signoff
   SIGNOFF_FLAGS=--release`` and ``make GRADE=1ghz signoff
   SIGNOFF_FLAGS=--release`` side by side (79 and 82 minutes). Sampled every
   30 s, the machine's used memory peaked at 46 GB of 47 GB with 1 GB of the
   swap file in use.
 - Both sign-offs passed every check but record, which compares with
   ``runs/signoff.csv`` and still held release 1.4's figures. Lock was not
-  applicable in the clone, which had no ``../shared``:
+  applicable in the clone, which had no locked limits beside it:
 
   ::
 

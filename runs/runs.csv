@@ -27,5 +27,5 @@ run,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 30_release_1_4_eco,signoff,155.5,0.0,9.8,not reported (incremental global route of the touched nets),0,12643,release 1.4 metal-only ECO from spares at both grades (commits a271cd7 to 17aa41a): 24 spares and 4 moved D pins a grade; cells added/removed/resized/moved 0; nets rerouted 57 (850 MHz) and 53 (1 GHz); every check but power and drop passed at the first whole sign-off (workload run misnamed; fixed and passed apart); 1 GHz setup +59.4 ps hold +9.9 ps; power 13.15 and 15.01 mW
 31_release_1_4,signoff,155.5,0.0,9.8,not reported (incremental global route of the touched nets),0,12643,release 1.4 in one clean clone (commits 248d27c and 17aa41a) with the release bars: SIGNOFF PASS at avtp_vdec (30 passed) avtp_vdec_eco1 (31 passed) avtp_vdec_1ghz (30 passed) and avtp_vdec_1ghz_eco1 (31 passed); every project check passed; ECO final DEFs equal run 30's; ECO views 12 of 12 checks and rehearsal pass at both grades; 1 GHz setup +59.4 ps hold +9.9 ps; memory peak 46.4 GB with both runs side by side
 32_release_1_5_first_layouts,signoff (stopped after electrical),135.1,0.0,13.9,4 tracks on 4 edges,0,12639,first layouts of the mended RTL (0d7ccba): every check that ran passed but electrical; 850 MHz: slew 325 ps at the SI of chain 7's first flop after the shift ECO took its scan input buffer to BUFx2; 1 GHz: core_rst_n lost its port buffers in the tree stage; both fixed in b647d8b
-33_release_1_5_signoff,signoff,142.8,0.0,13.4,4 tracks on 4 edges,0,12640,release 1.5 at both grades from a clean clone of b647d8b (release bars): every check passed but record (figures not yet recorded) and lock (no ../shared in the clone); every project check passed; 1386 hold buffers (0.88%) 608 on scan hops; 54 lockup latches; power 13.25 mW; 1 GHz: setup +53.4 ps hold +12.3 ps 1363 hold buffers (0.87%) 634 on hops power 14.87 mW overflow 7 on 7; mutant 12 (rx_answered stuck at 1) survives at both grades and is caught by unit tests
+33_release_1_5_signoff,signoff,142.8,0.0,13.4,4 tracks on 4 edges,0,12640,release 1.5 at both grades from a clean clone of b647d8b (release bars): every check passed but record (figures not yet recorded) and lock (no locked limits beside the clone); every project check passed; 1386 hold buffers (0.88%) 608 on scan hops; 54 lockup latches; power 13.25 mW; 1 GHz: setup +53.4 ps hold +12.3 ps 1363 hold buffers (0.87%) 634 on hops power 14.87 mW overflow 7 on 7; mutant 12 (rx_answered stuck at 1) survives at both grades and is caught by unit tests
 34_release_1_5,signoff,142.8,0.0,13.4,4 tracks on 4 edges,0,12640,release 1.5 in one clean clone of fb3b796 (tag v1.5) with the release bars: SIGNOFF PASS avtp_vdec (30 passed) and avtp_vdec_1ghz (30 passed) with record 16 of 16; every project check passed; final DEFs equal run 33's (55713f64... and c53d085a...); 74 and 78 minutes side by side; 1 GHz setup +53.4 ps hold +12.3 ps
