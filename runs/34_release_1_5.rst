@@ -23,7 +23,7 @@ What was run
   prints equals run 33's, so the tables that ``make figures`` wrote from run
   33, and the views that ``make views`` built from run 33's layouts, hold for
   this run.
-- Beside it, CI in a fresh clone of commit 415b858 with an empty HOME passed
+- Beside it, CI in a fresh clone of commit 72e57bf with an empty HOME passed
   in 1,448 s; the machine's used memory peaked at 46 GB of 47 GB, with up to
   6 GB of the swap file in use. CI alone on the same commit afterwards passed
   in 968 s (release 1.4: 1,127 s).
