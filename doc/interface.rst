@@ -166,8 +166,8 @@ Registers
 
 All registers are 32 bits wide. Reserved bits read 0. The reset values are
 those after an APB reset. The block exists in two revisions, which ID tells
-apart. Revision 1 is releases 1.0 to 1.3. Revision 2 is release 1.4, which adds
-bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
+apart. Revision 1 is releases 1.0 to 1.3. Revision 2 is releases 1.4 and 1.5,
+which add bit 7 of IRQ_STATUS and IRQ_ENABLE and change no other register.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,8 @@ bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
      - CNT_RX_IGNORED
      - RO
      - 0
-     - frames not for this block (EtherType, subtype, format, stream ID)
+     - frames not for this block (EtherType, subtype, format, stream ID),
+       whether or not their FCS failed
    * - 0x088
      - CNT_RX_ERRORS
      - RO
@@ -344,9 +345,11 @@ bit 7 of IRQ_STATUS and IRQ_ENABLE and changes nothing else.
 Counters are 16 bits, saturate at 0xFFFF and read with bits 31 to 16 at 0.
 Each is kept in the domain that counts it (rx for 0x080 to 0x08C, core for
 0x090 to 0x0AC, ppi for 0x0B0 to 0x0B8), cleared when that domain loads its
-configuration, and copied to the APB domain by a request and acknowledge
-transfer at least every 2 us, so a read returns a value at most 2 us old.
-STATUS bits 4 to 11 are copied the same way.
+configuration and by its reset, and copied to the APB domain by a request
+and acknowledge transfer at least every 2 us, so a read returns a value at
+most 2 us old. During a domain's reset no transfer runs, and reads return
+the last copy until the first transfer after the release. STATUS bits 4 to
+11 are copied the same way.
 
 The interrupt bits are set by events of the domains and stay set until written
 with 1. An event that meets a transfer of its domain's status to the APB domain
@@ -399,18 +402,26 @@ No port takes a transfer while the logic behind it is in reset.
    * - ``rx_rst_n``
      - beats are ignored, and so are beats sampled on the first two rising
        ``rx_clk`` edges after ``rx_rst_n`` rises; from the third edge on, the
-       next valid beat is taken as a frame start
+       next valid beat is taken as a frame start. The domain's counters
+       clear, and STATUS shows rx stopped.
      - core discards a fragment in progress (nothing committed) and empties
        the rx FIFO; rx counts as stopped for disable
    * - ``core_rst_n``
-     - slots, pointers and media clocks clear; every stream is
-       unsynchronized; after release the core runs again from the current
-       configuration if enable is set
-     - rx drops the frame in progress; the packetizer pads a line in progress
-       with the fill colour to its word count, then sends FE on every open
-       channel, and drops tx FIFO contents
+     - slots, pointers, media clocks and the domain's counters clear; every
+       stream is unsynchronized; after release the core runs again from the
+       current configuration if enable is set; STATUS shows the core
+       stopped while it is in reset
+     - rx drops the frame in progress and every frame whose header falls due
+       until rx sees the release, two ``core_clk`` edges and then two
+       ``rx_clk`` edges after ``core_rst_n`` rises, and counts each as an rx
+       error. A header falls due at the second ``rx_clk`` edge after the beat
+       that holds the offset field, or in a VLAN-tagged frame at the first
+       edge after the beat that follows it. The packetizer pads a line in
+       progress with the fill colour to its word count, then sends FE on
+       every open channel, and drops tx FIFO contents
    * - ``ppi_rst_n``
-     - the PPI outputs are low, channel state clears
+     - the PPI outputs are low, channel state and the domain's counters
+       clear, and STATUS shows ppi stopped
      - the core drops each stream's lines up to its next frame start, and
        with them every packet waiting in the tx FIFO, so each channel starts
        again with the FS of a frame whose row 0 came due after the reset was

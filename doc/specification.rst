@@ -110,13 +110,16 @@ tag (EtherType 0x8100 at bytes 12 and 13).
      - sv (bit 7) 1, version (bits 6 to 4) 0 and tv (bit 0) 1, else ignored
    * - h+2
      - sequence_num
-     - one more than the stream's last, modulo 256, else a sequence gap is counted and the fragment is still taken
+     - one more than the stream's last, modulo 256, else a sequence gap is counted and the fragment is still taken.
+       Only good fragments are compared and recorded; the first good fragment of a stream after a configuration
+       load or an rx reset counts no gap.
    * - h+3
      - reserved
      - not checked
    * - h+4 to h+11
      - stream_id
-     - equal to an enabled ``STREAM_ID`` entry, whose index is the stream, else ignored
+     - equal to an enabled ``STREAM_ID`` entry, whose index is the stream, else ignored; if two enabled entries
+       are equal, the lower index takes the fragment
    * - h+12 to h+15
      - avtp_timestamp
      - the row's presentation time in gPTP nanoseconds
@@ -128,7 +131,7 @@ tag (EtherType 0x8100 at bytes 12 and 13).
      - not checked
    * - h+20, h+21
      - stream_data_length
-     - bytes from h+24 to the end of the payload: 8 + payload length
+     - bytes from h+24 to the end of the payload: 8 + payload length; a value below 8 is an empty payload
    * - h+22, h+23
      - reserved
      - not checked
@@ -140,7 +143,7 @@ tag (EtherType 0x8100 at bytes 12 and 13).
      - row (bits 15 to 4), line in the row (bits 3 and 2), slice (bits 1 and 0)
    * - h+28, h+29
      - offset
-     - byte offset of the payload in the chunk, in units of 16 bytes (bits 9 to 0)
+     - byte offset of the payload in the chunk, in units of 16 bytes (bits 9 to 0); bits 15 to 10 are ignored
    * - h+30, h+31
      - reserved
      - not checked
@@ -265,6 +268,26 @@ decision (no fragment of it arrived, or none found a slot and kept it) also
 counts as missing, and after two consecutive missing rows the stream returns to
 unsynchronized, which closes its open frame.
 
+How close to the due time a fragment may end is set by these latencies,
+counted from the RTL. The due edge is the first ``core_clk`` edge that
+samples ``ptp_time_ns`` at or past the row's due time. The controller takes a
+fragment's end word 3 to 5 ``rx_clk`` cycles and then 4 to 6 ``core_clk``
+cycles after the ``rx_clk`` edge that took the fragment's last beat (23.9 to
+39.1 ns with ``core_clk`` at 850 MHz, 23.2 to 38.0 ns in the 1 GHz grade), if
+it has no other work. The end word commits one ``core_clk`` edge later. The
+decision reads the slot table after the second ``core_clk`` edge after the due
+edge, once the controller has finished the work in progress (at most 8
+cycles) and the decisions of streams due before this one (about 10 cycles
+each); a full row queue holds it. A row 0 fragment of an unsynchronized
+stream synchronizes it only if its end word is taken by the due edge. So:
+
+- a fragment whose last beat is taken 40 ns or more before the due edge
+  completes its row, or synchronizes its stream, unless other work of the
+  controller delays its end word;
+- one whose last beat is taken less than 22 ns before the due edge, or later,
+  synchronizes nothing, and completes nothing unless the decision is held;
+- in between the outcome is free.
+
 The protocol is model-checked in Murphi (``make model``), as *Reassembly
 protocol model* describes, with what the model leaves out.
 
@@ -343,7 +366,8 @@ to substream ``k`` while ``P(k) - C(k, g - 1) < 128`` (with ``C(k, -1) = 0``).
 So the model decides for group ``g`` knowing the sizes of groups up to
 ``g - 2``, which gives the hardware two groups of latency, and no group holds
 more than 64 bits of a substream. After the last group the rest of the chunk
-is zero and is not read.
+is zero and is not read. Muxwords that the model asks for past the end of the
+chunk read as zero.
 
 Group coding
 ~~~~~~~~~~~~
@@ -548,6 +572,10 @@ Disable stops the domains in data order, so it always completes:
 A stopped flag left from the previous stop therefore never counts, so a
 disable right after an enable also completes in data order, whatever the
 crossing delays, and no fragment of one session reaches the next.
+
+A stopped rx takes no frame and counts nothing. After an enable, rx decides
+at a frame's first beat, so it ignores the rest of a frame in progress and
+starts with the next frame.
 
 Each domain's stopped acknowledgment is synchronized into STATUS. Each domain
 loads its shadow copy of the configuration only when enable rises while it is
@@ -827,7 +855,8 @@ Release 1.5
 -----------
 
 Release 1.5 mends three faults of the RTL and adds no function. Both grades
-are laid out again from the mended RTL.
+are laid out again from the mended RTL. The message of commit 0d7ccba gives
+each fault's effect.
 
 .. list-table::
    :header-rows: 1
@@ -835,24 +864,18 @@ are laid out again from the mended RTL.
    * - change
      - reason
      - checked by
-   * - ``media_clock`` sums the period and ``err/16`` in 26 bits, so the
-       period is held to 0 to 0xFFFFFF (section Media clock).
-     - The 25-bit sum turned negative past 0xFFFFFF and set the period to 0,
-       so at ``LINE_PERIOD`` 0xFFFFFF a row 8 ns long made the next rows due
-       at once.
+   * - ``media_clock`` sums the period update in 26 bits (section Media
+       clock).
+     - The 25-bit sum wrapped above 0xFFFFFF.
      - ``+test=period_wrap`` (``tests/unit/top``)
-   * - ``reasm_ctrl`` counts a row 0 fragment of an unsynchronized stream
-       out of window when its presentation time has passed at its good end
-       word, and does not synchronize on it (section Release pointer and
-       window). ``cfg_ptp_time`` reaches ``reasm_ctrl``.
-     - Such a fragment decided rows that were already past as fill, and late
-       copies filled the row queue, so the rx FIFO overflowed for every
-       stream.
+   * - ``reasm_ctrl`` takes ``cfg_ptp_time`` and does not synchronize on a
+       row 0 fragment whose presentation time has passed (section Release
+       pointer and window).
+     - Such a fragment synchronized its stream.
      - ``+test=late_row0`` (``tests/unit/top``)
-   * - ``core_ctrl`` drains only once rx has answered the current enable
-       (``rx_answered``), and ``csi2_tx`` stops only once the core has
-       (``core_answered``, input ``core_reset``) (section Disable).
-     - A disable right after an enable let the core drain on the stopped
-       flag that rx left at the previous stop, when the enable reached rx
-       later than the core, so a fragment of one session reached the next.
+   * - ``core_ctrl`` drains and ``csi2_tx`` stops only once the domain before
+       it has answered the current enable (``rx_answered``,
+       ``core_answered``, input ``core_reset``) (section Disable).
+     - A stopped flag left from the previous stop could start the drain or
+       the stop.
      - ``tests/unit/stop_race``; the io and output unit testbenches
