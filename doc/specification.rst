@@ -276,16 +276,28 @@ cycles after the ``rx_clk`` edge that took the fragment's last beat (23.9 to
 39.1 ns with ``core_clk`` at 850 MHz, 23.2 to 38.0 ns in the 1 GHz grade), if
 it has no other work. The end word commits one ``core_clk`` edge later. The
 decision reads the slot table after the second ``core_clk`` edge after the due
-edge, once the controller has finished the work in progress (at most 8
-cycles) and the decisions of streams due before this one (about 10 cycles
-each); a full row queue holds it. A row 0 fragment of an unsynchronized
+edge, once the controller has finished the work in progress (up to 12
+cycles: an end word taken at the edge after the due edge, its timestamp at
+the media clock, and a header taken meanwhile) and the decisions of streams
+due before this one (10 cycles each); a full row queue holds it. While a
+stream is due, the controller takes rx words only while the media clock is
+busy, with a timestamp or with the stream just decided, and none while a
+full row queue holds a decision. A row 0 fragment of an unsynchronized
 stream synchronizes it only if its end word is taken by the due edge. So:
 
 - a fragment whose last beat is taken 40 ns or more before the due edge
   completes its row, or synchronizes its stream, unless other work of the
   controller delays its end word;
 - one whose last beat is taken less than 22 ns before the due edge, or later,
-  synchronizes nothing, and completes nothing unless the decision is held;
+  synchronizes nothing. It completes nothing either unless decisions of other
+  streams come between the due edge and its own, since the controller takes
+  rx words while the media clock advances each stream just decided: each
+  stream due in the same cycle with a lower index moves this bound later by
+  10 ``core_clk`` cycles (11.8 ns at 850 MHz; fewer if that stream loses
+  sync, none if the row queue holds that decision until the media clock is
+  done), one due n cycles earlier by 10 - n, and the work in progress moves
+  it by as much as it delays the first of these decisions (up to 12 cycles).
+  A full row queue moves it no later;
 - in between the outcome is free.
 
 The protocol is model-checked in Murphi (``make model``), as *Reassembly
